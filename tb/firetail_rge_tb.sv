@@ -1780,6 +1780,11 @@ module firetail_rge_tb;
     expect_counters("after the workload");
     $display("FIGURE slot_cycles %0d", slot_cycles);
     $display("FIGURE lane_hyps %0d", lane_hyps);
+
+    // slot budget
+    if (slot_cycles * lane_hyps > 48000)
+      fail($sformatf("slot_cycles %0d x LANE_HYPS %0d is %0d, above the slot budget of 48000", slot_cycles, lane_hyps,
+                     slot_cycles * lane_hyps));
   endtask
 
   task automatic test_overrun();
