@@ -18,8 +18,8 @@ R1    high      A detector read of bank port A during a stall     Bank reads iss
                 pipeline took the repetition-2 word, so the       order. The bank pipeline has priority on port A.  test=slow; fault
                 previous slot's power was added in.                                                                 hold_one_entry
 R2    high      Fetching peak power from the banks while the      The detector keeps each peak's three words. The   test=workload,
-                next slot wrote them either froze correlation     estimator re-correlates on the completed buffer.  test=overrun
-                for about 830 cycles or, under back-pressure,     The write-back stall protects unscanned words,
+                next slot wrote them either froze correlation     estimator re-correlates on the completed buffer.  test=overrun; fault
+                for about 830 cycles or, under back-pressure,     The write-back stall protects unscanned words,    write_unscanned
                 let the next slot overwrite the peak list.        and the detector waits for the peak store.
 R3    high      Hypotheses 128 and above aliased onto bank        Slots above hypothesis 127 stay idle, and the     every run at LANE_HYPS 6,
                 words 0 to 3 and read words past 255 at every     last pass reads only to word 255.                 whose pass 21 holds
@@ -43,8 +43,8 @@ R8    medium    A peak at hypothesis 0 or 127 took another        The window res
                 code's or a wrapped word as its neighbour.        neighbour is the peak's own power, and a zero     neighbour_at_zero,
                                                                   divisor gives a zero offset.                      test=datapath; fault
                                                                                                                     window_carry_over
-R9    medium    The slot budget left out the estimator's rate     At most 32 cycles a peak with a one-pass sum      test=workload
-                and the sum store, and the drain tail.            store, drain tail 4 x LANE_HYPS, and slot_cycles
+R9    medium    The slot budget left out the estimator's rate     At most 32 cycles a peak with a one-pass sum      test=workload; fault
+                and the sum store, and the drain tail.            store, drain tail 4 x LANE_HYPS, and slot_cycles  peak_128_cycles
                                                                   measured from a slot's last sample.
 ====  ========  ================================================  ================================================  ==========================
 

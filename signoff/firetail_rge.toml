@@ -102,3 +102,11 @@ fails = "bench:run/test=slow"
 [[fault]]
 patch = "tests/faults/power_seven_bits.patch"
 fails = "bench:run/test=edges"
+
+[[fault]]
+patch = "tests/faults/write_unscanned.patch"
+fails = "bench:run/test=overrun"
+
+[[fault]]
+patch = "tests/faults/peak_128_cycles.patch"
+fails = "bench:run/test=workload"
