@@ -2,7 +2,11 @@ BUILD    ?= build/firetail_rge
 THREADS  ?= 8
 SDC_FILE ?= constraints/firetail_rge.sdc
 
-BACKEND_ENV := BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) QT_QPA_PLATFORM=offscreen
+# worst setup and hold slack (ns) at global route below which detailed routing does not start
+ROUTE_SLACK_LIMIT ?= -0.1
+
+BACKEND_ENV := BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) \
+  QT_QPA_PLATFORM=offscreen
 BACKEND_COMMON := flow/common.tcl $(SDC_FILE)
 
 .PHONY: cts route final eco clock-report

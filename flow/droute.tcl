@@ -28,5 +28,5 @@ write_db $build/7_route.odb
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/7_route_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $build/7_route_fast.spef

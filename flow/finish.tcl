@@ -78,7 +78,7 @@ save_image -width 1600 -display_option {Layers/TopMetal1 false} $reports/8_final
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
 write_spef $build/8_final_slow.spef
-adjust_rc -cc_factor [expr {0.88 / 1.12}] -gndc_factor [expr {0.88 / 1.12}]
+adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef $build/8_final_fast.spef
 read_spef -corner slow $build/8_final_slow.spef
 read_spef -corner fast $build/8_final_fast.spef

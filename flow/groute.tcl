@@ -23,15 +23,13 @@ set_global_routing_layer_adjustment Metal5 0.0
 # place of fifteen seconds, so it is left out
 global_route -congestion_iterations 50 -critical_nets_percentage 0 \
   -congestion_report_file $reports/6_groute_congestion.rpt
-
-# antennas
-# diodes and jumpers go in ahead of timing repair, so that hold is repaired with their load
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 estimate_parasitics -global_routing
 
 # repair
+# Slew and load keep 30% in hand for the detours of detailed routing, which pushed pins of the
+# memories and the read registers over their limits with 10%.
 global_route -start_incremental
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 30 -cap_margin 30
 repair_timing -setup -repair_tns 0
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
@@ -39,6 +37,12 @@ set_dont_use sg13g2_dlygate*
 detailed_placement
 global_route -end_incremental -critical_nets_percentage 0 \
   -congestion_report_file $reports/6_groute_congestion_repair.rpt
+
+# antennas
+# Diodes follow timing repair, since the timer counts them as loads and repair_design would
+# split their nets with small buffers. The few hold misses that their load brings are left
+# to the ECO.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
 check_placement -verbose
 
 # reports
@@ -64,9 +68,9 @@ report_to $reports/6_groute_electrical.rpt {
 }
 
 # readiness for detailed routing
-# detailed routing takes an hour here, so it starts only on a design that nearly meets timing;
-# ROUTE_SLACK_LIMIT (ns) lowers the bar for a trial
-set limit [expr {[info exists ::env(ROUTE_SLACK_LIMIT)] ? $::env(ROUTE_SLACK_LIMIT) : -0.1}]
+# detailed routing takes most of an hour here, so it starts only on a design that nearly meets
+# timing; make's ROUTE_SLACK_LIMIT lowers the bar for a trial
+set limit $::env(ROUTE_SLACK_LIMIT)
 set setup [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 set hold [expr {min([sta::worst_slack_scene [sta::find_scene slow] min], [sta::worst_slack_scene [sta::find_scene fast] min]) * 1e9}]
 utl::report [format "global route: setup %.3f ns, hold %.3f ns, limit %.3f ns" $setup $hold $limit]

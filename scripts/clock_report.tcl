@@ -28,8 +28,9 @@ source flow/common.tcl
 set_propagated_clock [all_clocks]
 
 # parasitics
-# A routed database is extracted with the platform's rules. Before routing, clock nets are
-# estimated with the Metal4 values, as the clock tree stage builds them.
+# A routed database is extracted with the platform's rules, its capacitance spread by corner
+# as in the flow's estimates. Before routing, clock nets are estimated with the Metal4
+# values, as the clock tree stage builds them.
 set routed 0
 foreach net [$block getNets] {
   if {[$net getSigType] eq "SIGNAL" && [$net getWire] ne "NULL"} {
@@ -39,6 +40,12 @@ foreach net [$block getNets] {
 }
 if {$routed} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  adjust_rc -cc_factor 1.12 -gndc_factor 1.12
+  write_spef $build/clock_report_slow.spef
+  adjust_rc -cc_factor 0.88 -gndc_factor 0.88
+  write_spef $build/clock_report_fast.spef
+  read_spef -corner slow $build/clock_report_slow.spef
+  read_spef -corner fast $build/clock_report_fast.spef
 } else {
   foreach corner {slow fast} {
     set_wire_rc -corner $corner -clock -layer Metal4
