@@ -10,6 +10,7 @@
     "rtl/ft_config.sv",
     "rtl/ft_capture.sv",
     "rtl/ft_sequencer.sv",
+    "rtl/ft_prefix_add.sv",
     "rtl/ft_accumulator.sv",
     "rtl/ft_lane.sv",
     "rtl/ft_bank.sv",

@@ -7,6 +7,7 @@ rtl/ft_regport.sv
 rtl/ft_config.sv
 rtl/ft_capture.sv
 rtl/ft_sequencer.sv
+rtl/ft_prefix_add.sv
 rtl/ft_accumulator.sv
 rtl/ft_lane.sv
 rtl/ft_bank.sv

@@ -54,12 +54,34 @@ module ft_lane #(
   assign word_odd[0] = broadcast_word[35:24];
   assign word_odd[1] = broadcast_word[47:36];
 
+  // Both are prefix adders, since the broadcast reaches the lanes late.
   for (genvar part = 0; part < 2; part++) begin : g_operand
+    logic [12:0] sum_next;
+    logic [12:0] difference_next;
+
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_sum (
+      .a        ({word_even[part][11], word_even[part]}),
+      .b        ({word_odd[part][11], word_odd[part]}),
+      .carry_in (1'b0),
+      .sum      (sum_next)
+    );
+
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_difference (
+      .a        ({word_even[part][11], word_even[part]}),
+      .b        (~{word_odd[part][11], word_odd[part]}),
+      .carry_in (1'b1),
+      .sum      (difference_next)
+    );
+
     always_ff @(posedge operand_clock) begin
       even[part] <= word_even[part];
       odd[part] <= word_odd[part];
-      sum[part] <= {word_even[part][11], word_even[part]} + {word_odd[part][11], word_odd[part]};
-      difference[part] <= {word_even[part][11], word_even[part]} - {word_odd[part][11], word_odd[part]};
+      sum[part] <= sum_next;
+      difference[part] <= difference_next;
     end
 
     assign odd_negated[part] = -{odd[part][11], odd[part]};
