@@ -51,6 +51,8 @@ module ft_estimator (
   logic [1:0][12:0] pair_even;
   logic [1:0][12:0] pair_odd;
   logic [7:0][6:0]  engine_hypothesis;
+  logic [7:0][6:0]  hypothesis_load;
+  logic [7:0]       hypothesis_odd_next;
   logic [7:0][3:0][19:0] engine_sum;
   logic [7:0][3:0][19:0] pass_store;
   logic       pass_store_clock;
@@ -179,10 +181,18 @@ module ft_estimator (
 
   // pass 0 finds each code's peak at the front of its chain and a later pass one
   // entry behind, as the peaks of the previous pass leave only after it starts
+  for (genvar code = 0; code < 8; code++) begin : g_hypothesis
+    assign hypothesis_load[code] = peak_front_hyp[code][slot_start ? 0 : 1];
+
+    // the parity that the register holds in the next cycle, for the engine's pair select
+    assign hypothesis_odd_next[code] = engines_clear ? hypothesis_load[code][0] :
+                                                       engine_hypothesis[code][0];
+  end
+
   always_ff @(posedge clk) begin
     if (engines_clear) begin
       for (int code = 0; code < 8; code++) begin
-        engine_hypothesis[code] <= peak_front_hyp[code][slot_start ? 0 : 1];
+        engine_hypothesis[code] <= hypothesis_load[code];
       end
     end
   end
@@ -207,6 +217,7 @@ module ft_estimator (
       .clear          (engines_clear),
       .active         (peak_count[code] > {1'b0, read_pass}),
       .hypothesis     (engine_hypothesis[code]),
+      .odd_next       (hypothesis_odd_next[code]),
       .seed           (shadow_seed[peak_buf][code]),
       .word_valid     (data_valid),
       .word_index     (data_word),

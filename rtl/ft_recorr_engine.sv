@@ -5,6 +5,7 @@ module ft_recorr_engine (
   input  logic             clear,
   input  logic             active,
   input  logic [6:0]       hypothesis,
+  input  logic             odd_next,
   input  logic [10:0]      seed,
   input  logic             word_valid,
   input  logic [7:0]       word_index,
@@ -23,8 +24,9 @@ module ft_recorr_engine (
   logic [10:0] code_state;
   logic [10:0] chip_state;
 
-  logic        add;
-  logic        negate;
+  logic        add_even;
+  logic        add_odd;
+  logic        subtract;
   logic        close;
 
   logic [1:0][19:0] term;
@@ -51,26 +53,42 @@ module ft_recorr_engine (
     end
   end
 
-  // chip sign, aligned with the pair sums
+  // chip sign and pairing, aligned with the pair sums
+  // odd_next is bit 0 of the hypothesis in the next cycle (the register's input), so in
+  // every cycle add_even and add_odd are the accumulation enable split by the parity of
+  // the hypothesis now held, and subtract is that enable with the chip's sign. The pair
+  // select is thus decoded here, off the carry path.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add    <= 1'b0;
-      negate <= 1'b0;
-      close  <= 1'b0;
+      add_even <= 1'b0;
+      add_odd  <= 1'b0;
+      subtract <= 1'b0;
+      close    <= 1'b0;
     end else begin
-      add    <= in_window;
-      negate <= chip_state[0];
-      close  <= in_window && chip_index == 8'd95;
+      add_even <= in_window && !odd_next;
+      add_odd  <= in_window && odd_next;
+      subtract <= in_window && chip_state[0];
+      close    <= in_window && chip_index == 8'd95;
     end
   end
 
   // accumulation, I then Q
+  // the term is zero in a cycle without accumulation, and the carry-in completes the
+  // negation of a subtracted pair
   for (genvar part = 0; part < 2; part++) begin : g_part
     logic [12:0] pair;
 
-    assign pair        = hypothesis[0] ? pair_odd[part] : pair_even[part];
-    assign term[part]  = add ? 20'(signed'(pair)) ^ {20{negate}} : '0;
-    assign total[part] = accumulator[part] + term[part] + 20'(add && negate);
+    assign pair       = ({13{add_even}} & pair_even[part]) | ({13{add_odd}} & pair_odd[part]);
+    assign term[part] = 20'(signed'(pair)) ^ {20{subtract}};
+
+    ft_prefix_add #(
+      .WIDTH (20)
+    ) u_add (
+      .a        (accumulator[part]),
+      .b        (term[part]),
+      .carry_in (subtract),
+      .sum      (total[part])
+    );
 
     always_ff @(posedge clk) begin
       if (clear || close) begin
