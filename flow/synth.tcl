@@ -33,7 +33,9 @@ foreach unit $units {
 
 # generic synthesis
 # Kogge-Stone carries go only to adders of 36 bits and more, the bank words and noise sums,
-# where the carry binds. The narrower ones keep the default Brent-Kung tree, with fewer cells.
+# where the carry binds. The narrower ones keep the default Brent-Kung tree, with fewer cells,
+# which abc maps as a ripple chain; the few narrow adders that end critical paths are
+# instances of rtl/ft_prefix_add.sv instead.
 set adders [file join [file dirname [info script]] wide_adders.v]
 synth -top $top -flatten -extra-map $adders -run :fine
 synth -top $top -extra-map $adders -run fine:check
@@ -69,6 +71,10 @@ close $constraints
 tee -o $reports/synth_abc.log abc -script $::env(FLOW_HOME)/scripts/abc_area.script \
   -liberty $stdcells {*}$dont_use -constr $build/abc.constr -D 7000
 splitnets
+
+# the carry nodes of rtl/ft_prefix_add.sv are kept only to hold abc to the prefix tree, and
+# abc leaves a few of them unread where it mapped the node's other polarity, so they go now
+setattr -unset keep w:*.node_generate w:*.node_propagate
 opt_clean -purge
 write_verilog -noattr -noexpr -nohex -nodec $build/synth_estimate.v
 

@@ -7,30 +7,34 @@ module ft_prefix_add #(
   output logic [WIDTH-1:0] sum
 );
 
-  // sum = a + b + carry_in with a Sklansky prefix carry, for the few adders that end a
-  // critical path. The output of every node of the carry tree is kept, because abc, left
-  // free, trades a tree that is not critical inside its own module back into a ripple
-  // chain. Only nodes are kept: a kept wire that merely passes a level on would cost a
-  // buffer in the netlist.
+  // sum = a + b + carry_in (WIDTH of 2 or more) with a Sklansky prefix carry, for the few
+  // adders that end a critical path. The output of every node of the carry tree is kept,
+  // because abc, left free, maps a carry tree of this width as a ripple chain. Only nodes
+  // are kept, since a kept wire that merely passes a level on would cost a buffer, and
+  // flow/synth.tcl drops the keep after abc, so a node that abc mapped twice leaves no
+  // unread copy.
 
-  localparam int LEVELS = $clog2(WIDTH);
+  // the carry into bit i is the generate of bits 0 to i-1, so the tree spans the low
+  // WIDTH-1 bits
+  localparam int BITS   = WIDTH - 1;
+  localparam int LEVELS = $clog2(BITS);
 
-  logic [WIDTH-1:0]           half;
-  logic [LEVELS:0][WIDTH-1:0] group_generate;
-  logic [LEVELS:0][WIDTH-1:0] group_propagate;
+  logic [WIDTH-1:0]          half;
+  logic [LEVELS:0][BITS-1:0] group_generate;
+  logic [LEVELS:0][BITS-1:0] group_propagate;
 
   assign half = a ^ b;
 
   // level 0: each bit, with the carry-in folded into bit 0
-  assign group_generate[0]  = (a & b) | {{(WIDTH - 1){1'b0}}, half[0] & carry_in};
-  assign group_propagate[0] = half;
+  assign group_generate[0]  = (a[BITS-1:0] & b[BITS-1:0]) | {{(BITS - 1){1'b0}}, half[0] & carry_in};
+  assign group_propagate[0] = half[BITS-1:0];
 
   // level l: bit i takes the group below it when bit l-1 of i is set, and the group then
   // spans bits (i >> l) << l to i
   for (genvar level = 1; level <= LEVELS; level++) begin : g_level
     localparam int SPAN = 2 ** (level - 1);
 
-    for (genvar position = 0; position < WIDTH; position++) begin : g_bit
+    for (genvar position = 0; position < BITS; position++) begin : g_bit
       localparam int BELOW = (position / SPAN) * SPAN - 1;
 
       if ((position / SPAN) % 2 == 1) begin : g_node
@@ -57,6 +61,6 @@ module ft_prefix_add #(
     end
   end
 
-  assign sum = half ^ {group_generate[LEVELS][WIDTH-2:0], carry_in};
+  assign sum = half ^ {group_generate[LEVELS], carry_in};
 
 endmodule
