@@ -50,6 +50,8 @@ module ft_estimator (
   logic [1:0][11:0] odd_previous;
   logic [1:0][12:0] pair_even;
   logic [1:0][12:0] pair_odd;
+  logic [1:0][12:0] pair_even_next;
+  logic [1:0][12:0] pair_odd_next;
   logic [7:0][6:0]  engine_hypothesis;
   logic [7:0][6:0]  hypothesis_load;
   logic [7:0]       hypothesis_odd_next;
@@ -197,14 +199,33 @@ module ft_estimator (
     end
   end
 
-  // pair sums, even and odd pairing
+  // pair sums, even and odd pairing, with prefix adders as the read data comes from the
+  // capture buffers across the die
+  for (genvar part = 0; part < 2; part++) begin : g_pair
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_even (
+      .a        (13'(signed'(est_rd_data[12 * part +: 12]))),
+      .b        (13'(signed'(est_rd_data[24 + 12 * part +: 12]))),
+      .carry_in (1'b0),
+      .sum      (pair_even_next[part])
+    );
+
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_odd (
+      .a        (13'(signed'(odd_previous[part]))),
+      .b        (13'(signed'(est_rd_data[12 * part +: 12]))),
+      .carry_in (1'b0),
+      .sum      (pair_odd_next[part])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
       odd_previous[part] <= est_rd_data[24 + 12 * part +: 12];
-      pair_even[part]    <= 13'(signed'(est_rd_data[12 * part +: 12])) +
-                            13'(signed'(est_rd_data[24 + 12 * part +: 12]));
-      pair_odd[part]     <= 13'(signed'(odd_previous[part])) +
-                            13'(signed'(est_rd_data[12 * part +: 12]));
+      pair_even[part]    <= pair_even_next[part];
+      pair_odd[part]     <= pair_odd_next[part];
     end
   end
 

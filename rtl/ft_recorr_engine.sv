@@ -24,9 +24,6 @@ module ft_recorr_engine (
   logic [10:0] code_state;
   logic [10:0] chip_state;
 
-  logic        add_even;
-  logic        add_odd;
-  logic        subtract;
   logic        close;
 
   logic [1:0][19:0] term;
@@ -53,31 +50,43 @@ module ft_recorr_engine (
     end
   end
 
-  // chip sign and pairing, aligned with the pair sums
-  // odd_next is bit 0 of the hypothesis in the next cycle (the register's input), so in
-  // every cycle add_even and add_odd are the accumulation enable split by the parity of
-  // the hypothesis now held, and subtract is that enable with the chip's sign. The pair
-  // select is thus decoded here, off the carry path.
+  // end of a repetition, aligned with the pair sums
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      add_even <= 1'b0;
-      add_odd  <= 1'b0;
-      subtract <= 1'b0;
-      close    <= 1'b0;
+      close <= 1'b0;
     end else begin
-      add_even <= in_window && !odd_next;
-      add_odd  <= in_window && odd_next;
-      subtract <= in_window && chip_state[0];
-      close    <= in_window && chip_index == 8'd95;
+      close <= in_window && chip_index == 8'd95;
     end
   end
 
   // accumulation, I then Q
-  // the term is zero in a cycle without accumulation, and the carry-in completes the
-  // negation of a subtracted pair
   for (genvar part = 0; part < 2; part++) begin : g_part
+    logic        add_even;
+    logic        add_odd;
+    logic        subtract;
     logic [12:0] pair;
 
+    // chip sign and pairing, aligned with the pair sums
+    // odd_next is bit 0 of the hypothesis in the next cycle (the register's input), so in
+    // every cycle add_even and add_odd are the accumulation enable split by the parity of
+    // the hypothesis now held, and subtract is that enable with the chip's sign. The pair
+    // select is thus decoded here, off the carry path. Each part has its own copy, kept
+    // from merging, so that each drives the 13 bit slices of one part.
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        add_even <= 1'b0;
+        add_odd  <= 1'b0;
+        subtract <= 1'b0;
+      end else begin
+        add_even <= in_window && !odd_next;
+        add_odd  <= in_window && odd_next;
+        subtract <= in_window && chip_state[0];
+      end
+    end
+
+    // the term is zero in a cycle without accumulation, and the carry-in completes the
+    // negation of a subtracted pair
     assign pair       = ({13{add_even}} & pair_even[part]) | ({13{add_odd}} & pair_odd[part]);
     assign term[part] = 20'(signed'(pair)) ^ {20{subtract}};
 

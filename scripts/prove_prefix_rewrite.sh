@@ -66,9 +66,12 @@ module engines (input logic clk, input logic rst_n, input logic clear, input log
   assign holds = sums_old == sums_new
               && u_old.accumulator == u_new.accumulator && u_old.held == u_new.held
               && u_old.code_state == u_new.code_state && u_old.close == u_new.close
-              && u_new.add_even == (u_old.add && !hypothesis[0])
-              && u_new.add_odd == (u_old.add && hypothesis[0])
-              && u_new.subtract == (u_old.add && u_old.negate);
+              && u_new.g_part[0].add_even == (u_old.add && !hypothesis[0])
+              && u_new.g_part[0].add_odd == (u_old.add && hypothesis[0])
+              && u_new.g_part[0].subtract == (u_old.add && u_old.negate)
+              && u_new.g_part[1].add_even == (u_old.add && !hypothesis[0])
+              && u_new.g_part[1].add_odd == (u_old.add && hypothesis[0])
+              && u_new.g_part[1].subtract == (u_old.add && u_old.negate);
 endmodule
 EOF
 
