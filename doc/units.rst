@@ -30,7 +30,8 @@ ft_clock_gate       (wrapper)        sg13g2_slgcp_1, `scan_en` on SCE
 ft_sync2            (wrapper)        two-flop synchronizer
 ft_reset_sync       (wrapper)        reset synchronizer with test bypass
 ft_prefix_add       (adder)          a + b + carry-in with a kept Sklansky carry tree, for
-                                     the lanes' operand sums and the engines' accumulators
+                                     the lanes' operand sums, the engines' pair sums and
+                                     accumulators
 ==================  ===============  =====================================================
 
 Configuration
