@@ -50,7 +50,11 @@ module ft_estimator (
   logic [1:0][11:0] odd_previous;
   logic [1:0][12:0] pair_even;
   logic [1:0][12:0] pair_odd;
+  logic [1:0][12:0] pair_even_next;
+  logic [1:0][12:0] pair_odd_next;
   logic [7:0][6:0]  engine_hypothesis;
+  logic [7:0][6:0]  hypothesis_load;
+  logic [7:0]       hypothesis_odd_next;
   logic [7:0][3:0][19:0] engine_sum;
   logic [7:0][3:0][19:0] pass_store;
   logic       pass_store_clock;
@@ -179,22 +183,49 @@ module ft_estimator (
 
   // pass 0 finds each code's peak at the front of its chain and a later pass one
   // entry behind, as the peaks of the previous pass leave only after it starts
+  for (genvar code = 0; code < 8; code++) begin : g_hypothesis
+    assign hypothesis_load[code] = peak_front_hyp[code][slot_start ? 0 : 1];
+
+    // the parity that the register holds in the next cycle, for the engine's pair select
+    assign hypothesis_odd_next[code] = engines_clear ? hypothesis_load[code][0] :
+                                                       engine_hypothesis[code][0];
+  end
+
   always_ff @(posedge clk) begin
     if (engines_clear) begin
       for (int code = 0; code < 8; code++) begin
-        engine_hypothesis[code] <= peak_front_hyp[code][slot_start ? 0 : 1];
+        engine_hypothesis[code] <= hypothesis_load[code];
       end
     end
   end
 
-  // pair sums, even and odd pairing
+  // pair sums, even and odd pairing, with prefix adders as the read data comes from the
+  // capture buffers across the die
+  for (genvar part = 0; part < 2; part++) begin : g_pair
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_even (
+      .a        (13'(signed'(est_rd_data[12 * part +: 12]))),
+      .b        (13'(signed'(est_rd_data[24 + 12 * part +: 12]))),
+      .carry_in (1'b0),
+      .sum      (pair_even_next[part])
+    );
+
+    ft_prefix_add #(
+      .WIDTH (13)
+    ) u_odd (
+      .a        (13'(signed'(odd_previous[part]))),
+      .b        (13'(signed'(est_rd_data[12 * part +: 12]))),
+      .carry_in (1'b0),
+      .sum      (pair_odd_next[part])
+    );
+  end
+
   always_ff @(posedge clk) begin
     for (int part = 0; part < 2; part++) begin
       odd_previous[part] <= est_rd_data[24 + 12 * part +: 12];
-      pair_even[part]    <= 13'(signed'(est_rd_data[12 * part +: 12])) +
-                            13'(signed'(est_rd_data[24 + 12 * part +: 12]));
-      pair_odd[part]     <= 13'(signed'(odd_previous[part])) +
-                            13'(signed'(est_rd_data[12 * part +: 12]));
+      pair_even[part]    <= pair_even_next[part];
+      pair_odd[part]     <= pair_odd_next[part];
     end
   end
 
@@ -207,6 +238,7 @@ module ft_estimator (
       .clear          (engines_clear),
       .active         (peak_count[code] > {1'b0, read_pass}),
       .hypothesis     (engine_hypothesis[code]),
+      .odd_next       (hypothesis_odd_next[code]),
       .seed           (shadow_seed[peak_buf][code]),
       .word_valid     (data_valid),
       .word_index     (data_word),
