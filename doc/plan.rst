@@ -12,7 +12,8 @@ Ports and registers are listed in the interface reference. This
 manual gives the function, the number formats, the timing of a slot, the clocking
 and the physical plan. The bit-exact reference model is `model/firetail_model.py`.
 
-RTL freeze has not been declared.
+RTL freeze was declared at the first full pass to GDS (run r10). Later RTL
+changes need a reason from a report, a review or a failing test.
 
 Slot flow
 ---------
@@ -418,13 +419,19 @@ core area).
 - The MAC link and slot strobe use the west edge, the register port and test
   ports the south edge. No macro lies against the west or south edge.
 
-The outline is computed by the floorplan script from the synthesized netlist after
-the scan swap. The box keeps an aspect of 2400 to 1860, the notch is half the box
-in each direction, and the south arm is at least 930 um deep. For the netlist of
-run r04 (cells 1.739 mm2 after the scan swap, macros 0.571 mm2) this gives a
-2772.00 x 2150.82 um box with a 1385.76 x 1073.52 um notch and a core of
-4.37 mm2 inside a margin of 21 sites and 3 rows. The outline is fixed at RTL
-freeze.
+The outline was derived from the synthesized netlist after the scan swap and is
+frozen. The box keeps an aspect of 2400 to 1860, the notch is half the box in each
+direction, and the south arm is at least 930 um deep. For the netlist of run r08
+(cells 1.740 mm2 after the scan swap, macros 0.571 mm2) 53% gives the frozen
+outline in the table below, inside a core margin of 21 sites and 3 rows.
+
+==========================  ======================
+box (width x height)        2772.48 x 2150.82 um
+notch (width x height)      1386.24 x 1073.52 um
+box area                    5,963,105 um2
+L area                      4,474,949 um2
+core area                   4,369,166 um2
+==========================  ======================
 
 Signals route on Metal2 to Metal5, with Metal1 left to pin access and rails.
 

@@ -2,8 +2,9 @@ BUILD    ?= build/firetail_rge
 THREADS  ?= 8
 SDC_FILE ?= constraints/firetail_rge.sdc
 
-# worst setup and hold slack (ns) at global route below which detailed routing does not start
-ROUTE_SLACK_LIMIT ?= -0.1
+# worst setup and hold slack (ns) at global route below which detailed routing does not start;
+# global route read 0.37 ns worse than the extracted route in run r10
+ROUTE_SLACK_LIMIT ?= -0.5
 
 BACKEND_ENV := BUILD=$(BUILD) THREADS=$(THREADS) SDC_FILE=$(SDC_FILE) ROUTE_SLACK_LIMIT=$(ROUTE_SLACK_LIMIT) \
   QT_QPA_PLATFORM=offscreen

@@ -58,9 +58,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
-# setup misses of more than 0.3 ns are left to synthesis, since an ECO pass on thousands of
+# setup misses of more than 0.6 ns are left to synthesis, since an ECO pass on thousands of
 # paths takes hours and moves far more than a patch should
-if {$setup < 0 && $setup > -0.3} {
+if {$setup < 0 && $setup > -0.6} {
   repair_timing -setup -repair_tns 100
 } elseif {$setup < 0} {
   utl::report [format "setup: %.3f ns is beyond an ECO and is left as it is" $setup]

@@ -25,38 +25,21 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# the box keeps the plan's 2400 x 1860 aspect with the notch a quarter of it, and the south
-# arm stays at least 930 deep, so a smaller design shortens the notch instead
-set utilization 0.53
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+# frozen at RTL freeze, as derived in the specification from the synthesized area at 53%
 set site_width 0.48
 set row_height 3.78
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
-set arm_depth 930.0
-set low 500.0
-set high 5000.0
-while {$high - $low > 0.01} {
-  set box_height [expr {($low + $high) / 2}]
-  set box_width [expr {$box_height * 2400.0 / 1860.0}]
-  set notch_height [expr {$box_height - max($arm_depth, $box_height / 2)}]
-  set notch_width [expr {$box_width / 2}]
-  set core_area [expr {($box_width - 2 * $margin_x) * ($box_height - 2 * $margin_y) \
-    - $notch_width * $notch_height}]
-  if {$core_area < $core_target} {
-    set low $box_height
-  } else {
-    set high $box_height
-  }
-}
-set box_width [expr {ceil($box_width / $site_width) * $site_width}]
-set notch_width [expr {round($notch_width / $site_width) * $site_width}]
-set box_height [expr {ceil($box_height / $row_height) * $row_height}]
-set notch_height [expr {$box_height - ceil(max($arm_depth, $box_height / 2) / $row_height) * $row_height}]
+set box_width 2772.48
+set box_height 2150.82
+set notch_width 1386.24
+set notch_height 1073.52
+set core_area [expr {($box_width - 2 * $margin_x) * ($box_height - 2 * $margin_y) - $notch_width * $notch_height}]
 set inner_x [expr {$box_width - $notch_width}]
 set inner_y [expr {$box_height - $notch_height}]
-puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um, cells %.0f um2, macros %.0f um2" \
-  $box_width $box_height $notch_width $notch_height $cell_area $macro_area]
+puts [format "outline: box %.2f x %.2f um, notch %.2f x %.2f um, core %.0f um2, cells %.0f um2, macros %.0f um2, utilization %.2f%%" \
+  $box_width $box_height $notch_width $notch_height $core_area $cell_area $macro_area \
+  [expr {100 * ($cell_area + $macro_area) / $core_area}]]
 
 set die_outline [list 0 0 $box_width 0 $box_width $inner_y $inner_x $inner_y \
   $inner_x $box_height 0 $box_height]

@@ -11,6 +11,10 @@ interpolation. The block is `firetail_rge`, hardened flat on IHP SG13G2 at
 
 The design is not signed off. The table below gives its state.
 
+RTL freeze is declared from run r10 on, with the outline frozen as given in the
+specification (Floorplan). Later RTL changes need a reason from a report, a review
+or a failing test.
+
 ![placed layout](runs/r08-place.png)
 
 ## Targets and measured results
@@ -32,7 +36,7 @@ The design is not signed off. The table below gives its state.
 
 The block is flat, so flat timing across a hierarchy does not arise. A trial
 detailed route of an earlier netlist converged with no router or antenna
-violations (run r09), but no whole sign-off run has finished yet, and RTL freeze has not been declared. Open items
+violations (run r09), but no whole sign-off run has finished yet. Open items
 stand in `signoff/pending`, and the run records are in `runs/`.
 
 ## Repository
