@@ -1,13 +1,6 @@
 #!/bin/bash
-# Proves the timing rewrite of the lanes' operand adders and the re-correlation engines equal
-# to the RTL before it (commit 36259ef, or the commit given), cycle for cycle:
-#  - ft_prefix_add is a + b + carry_in at the widths used (SAT);
-#  - ft_lane gives the same register values and drains (equiv_make, equiv_induct);
-#  - ft_recorr_engine, behind the estimator's hypothesis register and its odd_next, gives
-#    the same sums in every cycle (one-step induction over an invariant that ties add_even,
-#    add_odd and subtract to the former add and negate).
-# The clock gates are modelled as plain clocks, so the held sums are compared in every
-# cycle, which asks more than the design needs.
+# The clock gates are modelled as plain clocks, so the held sums are compared in every cycle,
+# which asks more than the design needs.
 set -euo pipefail
 
 base=${1:-36259ef}
