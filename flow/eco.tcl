@@ -17,15 +17,34 @@ read_spef -corner fast $build/7_route_fast.spef
 proc violations {} {
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
+  global electrical
   tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
   return [list [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
     [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e9}] \
     [regexp -all {\(VIOLATED\)} $electrical]]
 }
 
+# slow clock sinks
+# A leaf whose sinks lie on both sides of a memory channel reaches the far ones round the
+# channel's mouth, which broke the clock slew limit at two registers in run r10 (227 ps at
+# the slow corner, where the next register had 140 ps). Sinks over 170 ps are split off
+# with a buffer of their own beside them.
+set slow_groups [dict create]
+foreach pin [get_pins -hierarchical */CLK] {
+  if {[get_property $pin slew_max_rise] > 0.17 || [get_property $pin slew_max_fall] > 0.17} {
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      dict lappend slow_groups [$net getName] $iterm
+    }
+  }
+}
+
 lassign [violations] setup hold electrical
-utl::report [format "before: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $setup $hold $electrical]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0} {
+utl::report [format "before: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d clock leaves with slow sinks" \
+  $setup $hold $electrical [dict size $slow_groups]]
+if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_groups] == 0} {
   utl::report "nothing to repair"
   write_db $build/7_eco.odb
   exit
@@ -54,6 +73,63 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# slow sinks split off
+set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
+set leaf_count 0
+dict for {name sinks} $slow_groups {
+  set net [$block findNet $name]
+  set sum_x 0
+  set sum_y 0
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaf_count]
+  set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
+  $leaf_net setSigType CLOCK
+  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $leaf_net
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $leaf_net
+  }
+  incr leaf_count
+}
+global_connect
+utl::report "$leaf_count clock leaf buffers added for slow sinks"
+
+# nets held
+# The timer counts antenna diodes as loads, so a net over the fanout limit whose slew and load
+# are in bounds is held as it is. Run r10's ECO buffered such nets on the detector's read
+# registers and lost 0.35 ns of setup.
+proc violating_nets {report} {
+  set nets {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {[llength $pin]} {
+        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+tee -variable fanout_report -quiet {report_check_types -max_fanout -violators}
+set electrical_nets [violating_nets $electrical]
+set held {}
+foreach name [violating_nets $fanout_report] {
+  if {$name ni $electrical_nets} {
+    lappend held $name
+  }
+}
+utl::report "[llength $held] nets over the fanout limit only are held"
+if {[llength $held]} {
+  set_dont_touch [get_nets $held]
+}
+
 # repair
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
@@ -68,6 +144,9 @@ if {$setup < 0 && $setup > -0.6} {
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.03
 set_dont_use sg13g2_dlygate*
+if {[llength $held]} {
+  unset_dont_touch [get_nets $held]
+}
 
 # legal placement
 # the cells that stay as they were are locked, so that only new and resized cells move

@@ -10,11 +10,11 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_
 
 # capacity
 # Metal2 is kept well below its track count, since crowding it slows detailed routing more
-# than the longer detours cost. Metal3 and Metal5 keep nearly every track: the channel between
+# than the longer detours cost. Metal3 and Metal5 keep every track: the channel between
 # banks 2 and 3 opens only to the west, and its mouth overflowed with them at 0.3 and 0.15,
-# and again after repair at 0.2 and 0.
+# again after repair at 0.2 and 0, and by one track at five cells with Metal3 at 0.1 in run r11.
 set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
@@ -41,8 +41,9 @@ global_route -end_incremental -critical_nets_percentage 0 \
 # antennas
 # Diodes follow timing repair, since the timer counts them as loads and repair_design would
 # split their nets with small buffers. The few hold misses that their load brings are left
-# to the ECO.
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+# to the ECO. In run r11 the rerouting of the third round stopped on the overflow at the
+# mouth of the bank 2 and 3 channel (GRT-0232), so that overflow is left to the detailed router.
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestion
 check_placement -verbose
 
 # reports

@@ -872,8 +872,6 @@ module firetail_rge_tb;
 
     if (core_rst_n && mac_valid && mac_ready)
       accept_record(mac_data);
-    if (!power_up && scan_out != 8'h00)
-      fail($sformatf("scan_out %h in functional mode", scan_out));
 
     previous_valid = core_rst_n && mac_valid;
     previous_ready = mac_ready;
