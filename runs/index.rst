@@ -21,7 +21,17 @@ r07   cd26575     6          cts       -0.514   -85.1     0.042   n/a       n/a 
 r08   b5d6a8a     6          place     -0.150   -1.535    -0.54   none      n/a  1.82   r08-registered-strobe.rst
 r08   b5d6a8a     6          cts       -0.191   -1.9      0.043   n/a       n/a  n/a    r08-registered-strobe.rst
 r09   c970b0c     8          route     n/a      n/a       n/a     n/a       0    n/a    r09-trial-route.rst
+r10   b5d6a8a     6          groute    -0.863   -48.0     -0.019  none      n/a  2.05   r10-first-route.rst
+r10   b5d6a8a     6          route     -0.494   n/a       +0.001  n/a       0    n/a    r10-first-route.rst
+r10   b5d6a8a     6          final     -0.845   -15.8     +0.030  n/a       0    n/a    r10-first-route.rst
+r11   6118a89     6          place     -0.061   -0.136    n/a     none      n/a  1.83   r11-release-groute.rst
+r11   6118a89     6          cts       -0.058   -0.1      +0.050  n/a       n/a  n/a    r11-release-groute.rst
+r11   6118a89     6          groute    -0.430   n/a       n/a     stopped   n/a  n/a    r11-release-groute.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
+
+Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and
+its final figures are sign-off's. DRC there is the sign-off deck's count on the
+final GDS. Runs r10 and r11 give global-route setup after repair where a repair ran.
 
 Synthesis slack is the timing estimate of flow/synth_timing.tcl, with ideal clocks
 and no wires. Placement hold is with ideal clocks, before the clock tree.
