@@ -31,6 +31,15 @@ foreach unit $units {
   setattr -mod -set keep_hierarchy 1 $unit "$unit\$*"
 }
 
+# flops kept apart
+# Flops with a reset are kept from merging until they are mapped. The rtl check finds no
+# partner for an RTL register that synthesis merged into an equal flop with a reset, such as
+# fill_buffer into write_buffer or the banks' hold_capture, and fails every register that
+# reads it. Merged flops without a reset it pairs, and keeping those apart would cost each
+# lane some 300 cells.
+yosys proc
+setattr -set keep 1 {t:$adff} {t:$aldff}
+
 # generic synthesis
 # Kogge-Stone carries go only to adders of 36 bits and more, the bank words and noise sums,
 # where the carry binds. The narrower ones keep the default Brent-Kung tree, with fewer cells,
@@ -59,6 +68,9 @@ foreach cell $excluded {
 
 # flops
 dfflibmap -liberty $stdcells {*}$dont_use
+
+# mapped flops drop the keep, so that an unloaded one can still go
+setattr -unset keep t:sg13g2_*
 opt
 setundef -zero
 
