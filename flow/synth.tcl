@@ -32,11 +32,9 @@ foreach unit $units {
 }
 
 # flops kept apart
-# Flops with a reset are kept from merging until they are mapped. The rtl check finds no
-# partner for an RTL register that synthesis merged into an equal flop with a reset, such as
-# fill_buffer into write_buffer or the banks' hold_capture, and fails every register that
-# reads it. Merged flops without a reset it pairs, and keeping those apart would cost each
-# lane some 300 cells.
+# Flops with a reset are kept from merging until they are mapped, since the rtl check finds
+# no partner for an RTL register merged into an equal one (fill_buffer into write_buffer, the
+# banks' hold_capture) and fails every register that reads it.
 yosys proc
 setattr -set keep 1 {t:$adff} {t:$aldff}
 

@@ -59,7 +59,8 @@ fi
 if [ "$built" -eq 0 ]; then
 
   # sign-off tool, both modes
-  step signoff signoff run "$config"
+  # the figures go to runs/signoff.csv, which is committed with the run's record
+  step signoff signoff run "$config" --record
   result=$(tail -n 1 "$logs/signoff.log")
   case $result in
     "SIGNOFF PASS") verdict signoff PASS "$result" ;;
