@@ -134,6 +134,28 @@ if {[llength $held]} {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
+# drivers upsized
+# repair_design left a memory input over its slew limit and buffers over 300 fF in run r12,
+# so the driver of each net still over a limit takes the next size of its cell
+tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+set upsized 0
+foreach name [violating_nets $electrical] {
+  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+    set inst [get_cells -of_objects $pin]
+    if {![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $inst ref_name] -> stem size]} {
+      continue
+    }
+    foreach larger {2 4 8 16} {
+      if {$larger > $size && [llength [get_lib_cells -quiet */$stem$larger]]} {
+        replace_cell $inst $stem$larger
+        incr upsized
+        break
+      }
+    }
+  }
+}
+utl::report "$upsized drivers upsized"
+
 # setup misses of more than 0.6 ns are left to synthesis, since an ECO pass on thousands of
 # paths takes hours and moves far more than a patch should
 if {$setup < 0 && $setup > -0.6} {

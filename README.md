@@ -11,32 +11,41 @@ interpolation. The block is `firetail_rge`, hardened flat on IHP SG13G2 at
 
 The design is not signed off. The table below gives its state.
 
-RTL freeze is declared from run r10 on, with the outline frozen as given in the
+RTL freeze is declared from run r11 on, with the outline frozen as given in the
 specification (Floorplan). Later RTL changes need a reason from a report, a review
 or a failing test.
 
-![placed layout](runs/r08-place.png)
+![final layout](runs/r12-final.png)
 
 ## Targets and measured results
 
+Figures are from the release run r12 (commit a29199b, `make signoff` from a clean
+checkout) unless another run is named. Sign-off's figures are with extracted
+parasitics, 5% OCV and the clock tree propagated.
+
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner, 5% OCV | WNS >= 0 at 7.0 ns | -0.150 ns placed, -0.191 ns (TNS -1.9 ns) after the clock tree | r08, b5d6a8a |
-| hold, fast corner | >= 0 with 50 ps uncertainty | +0.043 ns after the clock tree | r08, b5d6a8a |
-| register clock | 20.0 ns | met with over 9 ns of slack after placement | r04, 3528e0b |
-| scan shift | 25 MHz, 8 chains | 7 core chains of 2,287 or 2,288 flops and 1 register chain of 69 stitched; shift simulated on an earlier netlist only | r04, 3528e0b |
-| port budgets | as in the limits | constrained and held by `signoff --early`; the slot_strobe path that failed after the tree in r05 and r07 is no longer among the ten worst in r08; not signed off | r08, b5d6a8a |
-| outline | L, 53% starting utilization | 52.90% at floorplan, 54.84% placed | r04, r08 |
-| core-domain skew | 0.6 ns | 0.355 ns (slow), 0.154 ns (fast), macro clock pins included | r08, b5d6a8a |
-| insertion delay | 2.7 ns | 2.449 ns (slow), 1.031 ns (fast) | r08, b5d6a8a |
-| static IR drop | 3% per rail | not measured yet (no routed database) | |
-| slot_cycles x LANE_HYPS | 48,000 | 5,582 x 6 = 33,492 | signoff bench, 0cd4af1 |
-| synthesized cells | 62,000 planned, 93,000 at most | 82,114 logic cells | r04, 3528e0b |
-| bench, coverage, mutants | all runs pass, 90% lines and branches, 85% and 70% of mutants | 12 of 12 runs, coverage and mutants pass | signoff --only, b5d6a8a |
+| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | -0.166 ns, 2 of 33,182 endpoints, TNS -0.195 ns (not met) | r12, a29199b |
+| hold, fast and slow corners | >= 0, 50 ps uncertainty | met, +0.027 ns at the fast corner in the flow's report | r12, a29199b |
+| register clock | 20.0 ns, 0.6 ns uncertainty | met | r12, a29199b |
+| scan shift mode | 40 ns, both corners | met | r12, a29199b |
+| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r12, a29199b |
+| core-domain skew | 0.6 ns | 0.358 ns slow, 0.140 ns fast after the tree (project's clock report) | r12, a29199b |
+| insertion delay | 2.7 ns | 2.407 ns slow, 0.989 ns fast after the tree (project's clock report) | r12, a29199b |
+| clock slew | 150 ps at registers | met | r12, a29199b |
+| slew, capacitance, fanout | Liberty limits | 1 memory input over its slew limit, 6 outputs over 300 fF (not met) | r12, a29199b |
+| static IR drop | 3% per rail | 0.11% (1.29 mV VDD, 1.28 mV VSS), ideal supplies on the TopMetal1 pins | r12, a29199b |
+| power | reported | 96.9 mW with the workload's activity | r12, a29199b |
+| DRC, LVS, antenna | clean, no waiver | LVS and antenna clean; DRC clean in r10 | r12, a29199b; r10, b5d6a8a |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r12, a29199b |
+| outline | L, 53% starting utilization, frozen | 53.14% at floorplan, 54.89% placed | r12, a29199b |
+| equivalence | final netlist equal to synthesis, and to the RTL | equiv passed; rtl failed on merged flops, cause fixed in d364200 | r12, a29199b |
+| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r12, a29199b |
+| synthesized cells | 62,000 planned, 93,000 at most | 83,911 | r12, a29199b |
+| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs on RTL and netlists, coverage and mutants pass | r12, a29199b |
+| scan chains | 8, none mixing domains | 7 core chains of 2,292 or 2,293 flops and 1 register chain of 69 | r12, a29199b |
 
-The block is flat, so flat timing across a hierarchy does not arise. A trial
-detailed route of an earlier netlist converged with no router or antenna
-violations (run r09), but no whole sign-off run has finished yet. Open items
+The block is flat, so flat timing across a hierarchy does not arise. Open items
 stand in `signoff/pending`, and the run records are in `runs/`.
 
 ## Repository
