@@ -12,7 +12,7 @@ Ports and registers are listed in the interface reference. This
 manual gives the function, the number formats, the timing of a slot, the clocking
 and the physical plan. The bit-exact reference model is `model/firetail_model.py`.
 
-RTL freeze was declared at the first full pass to GDS (run r10). Later RTL
+RTL freeze was declared at commit 6118a89, the first release run (r11). Later RTL
 changes need a reason from a report, a review or a failing test.
 
 Slot flow

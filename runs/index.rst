@@ -27,6 +27,9 @@ r10   b5d6a8a     6          final     -0.845   -15.8     +0.030  n/a       0   
 r11   6118a89     6          place     -0.061   -0.136    n/a     none      n/a  1.83   r11-release-groute.rst
 r11   6118a89     6          cts       -0.058   -0.1      +0.050  n/a       n/a  n/a    r11-release-groute.rst
 r11   6118a89     6          groute    -0.430   n/a       n/a     stopped   n/a  n/a    r11-release-groute.rst
+r12   a29199b     6          groute    -0.480   n/a       +0.038  none      n/a  2.04   r12-release.rst
+r12   a29199b     6          route     -0.198   -108.3    -0.048  n/a       0    n/a    r12-release.rst
+r12   a29199b     6          final     -0.166   -0.195    +0.027  n/a       0    n/a    r12-release.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and
