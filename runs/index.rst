@@ -29,7 +29,13 @@ r11   6118a89     6          cts       -0.058   -0.1      +0.050  n/a       n/a 
 r11   6118a89     6          groute    -0.430   n/a       n/a     stopped   n/a  n/a    r11-release-groute.rst
 r12   a29199b     6          groute    -0.480   n/a       +0.038  none      n/a  2.04   r12-release.rst
 r12   a29199b     6          route     -0.198   -108.3    -0.048  n/a       0    n/a    r12-release.rst
-r12   a29199b     6          final     -0.166   -0.195    +0.027  n/a       0    n/a    r12-release.rst
+r12   a29199b     6          final     -0.166   -0.195    +0.027  n/a       n/a  n/a    r12-release.rst
+r13   fbd8f6f     6          final     -0.164   -0.193    +0.027  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
+r14   eec4205     6          place     -0.343   -0.722    n/a     none      n/a  1.83   r13-r15-eco-and-second-release.rst
+r14   eec4205     6          cts       -0.346   -0.7      +0.045  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
+r14   eec4205     6          groute    -0.280   -9.1      -0.056  none      n/a  2.05   r13-r15-eco-and-second-release.rst
+r14   eec4205     6          final     -0.031   -0.053    +0.033  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
+r15   0bd0d53     6          final     +0.041   0         +0.033  n/a       DRC  n/a    r13-r15-eco-and-second-release.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and

@@ -35,16 +35,27 @@ From the ECO's log::
 Sign-off
 --------
 
+The sign-off command was killed by the kernel's out-of-memory killer (8.4 GB
+resident) while its DRC ran, with two more sign-off runs and an ECO on the machine
+at the same time, so it gave no verdict, and DRC, the faults check and the record
+did not run. The checks that had finished:
+
 ================  ==================================================================
 check             result
 ================  ==================================================================
-drc, lvs          LVS passed (memories as black boxes); DRC see below
-antenna, routing  passed
+lvs, antenna,     passed (LVS with the memories as black boxes)
+routing
 clocks            passed (the clock slew misses of r10 are gone)
 gatesim           24 of 24 runs passed on the synthesized and final netlists
 power             passed, 96.9 mW with the workload's activity
 ir                passed, 1.29 mV (0.11%) worst on VDD and 1.28 mV on VSS, with
                   ideal supplies on the TopMetal1 pins
+placement, grid,  passed
+macros, equiv,
+structure,
+crossings,
+parasitics,
+corners
 bench, coverage,  passed
 mutants
 slack             setup -0.166 ns, 2 of 33,182 endpoints, TNS -0.195 ns, worst
@@ -54,6 +65,22 @@ electrical        one memory input over its slew limit (bank 2 B_DIN[7], 0.623 n
                   against 0.595 ns) and six outputs over 300 fF at the slow corner
                   (worst place33225/X, 349 fF)
 rtl               registers not paired with the RTL, as in r10
+drc, faults,      not run (killed)
+record
+================  ==================================================================
+
+The project's scripts ran after it:
+
+================  ==================================================================
+script            result
+================  ==================================================================
+scan_shift        passed, 7 core chains of 2,292 or 2,293 flops and one register
+                  chain of 69
+check_floorplan   passed
+clock_report      failed, core skew 0.609 ns at the slow corner (insertion 2.641 ns)
+                  on the final database, against 0.358 ns after the tree
+xcheck            the RTL run passed; the synthesized netlist drove mac_valid
+                  unknown from 5.0 us, once traffic started
 ================  ==================================================================
 
 The rtl check's cause was found after this run. Synthesis merged equal flops with

@@ -9,44 +9,50 @@ an estimator refines each peak with a CORDIC phase step and a Goldschmidt
 interpolation. The block is `firetail_rge`, hardened flat on IHP SG13G2 at
 143 MHz with six SRAM macros in an L-shaped outline.
 
-The design is not signed off. The table below gives its state.
+The design is not signed off. Timing is met at sign-off, and the open items are
+one memory input's slew, three loads over 300 fF, the core-domain skew after
+routing and the four-state check of the netlist. The table below gives the state.
 
-RTL freeze is declared from run r11 on, with the outline frozen as given in the
-specification (Floorplan). Later RTL changes need a reason from a report, a review
-or a failing test.
+RTL freeze is declared at commit 6118a89 (run r11), with the outline frozen as
+given in the specification (Floorplan). Later RTL changes need a reason from a
+report, a review or a failing test.
 
-![final layout](runs/r12-final.png)
+![final layout](runs/r14-final.png)
 
 ## Targets and measured results
 
-Figures are from the release run r12 (commit a29199b, `make signoff` from a clean
-checkout) unless another run is named. Sign-off's figures are with extracted
-parasitics, 5% OCV and the clock tree propagated.
+Figures are from run r15 unless another run is named: the routed database of the
+release run r14 (`make signoff` from a clean checkout of eec4205), taken through
+the ECO, finish and views of commit fbd8f6f and signed off at 0bd0d53. Sign-off's
+figures are with extracted parasitics, 5% OCV and the clock tree propagated.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | -0.166 ns, 2 of 33,182 endpoints, TNS -0.195 ns (not met) | r12, a29199b |
-| hold, fast and slow corners | >= 0, 50 ps uncertainty | met, +0.027 ns at the fast corner in the flow's report | r12, a29199b |
-| register clock | 20.0 ns, 0.6 ns uncertainty | met | r12, a29199b |
-| scan shift mode | 40 ns, both corners | met | r12, a29199b |
-| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r12, a29199b |
-| core-domain skew | 0.6 ns | 0.358 ns slow, 0.140 ns fast after the tree (project's clock report) | r12, a29199b |
-| insertion delay | 2.7 ns | 2.407 ns slow, 0.989 ns fast after the tree (project's clock report) | r12, a29199b |
-| clock slew | 150 ps at registers | met | r12, a29199b |
-| slew, capacitance, fanout | Liberty limits | 1 memory input over its slew limit, 6 outputs over 300 fF (not met) | r12, a29199b |
-| static IR drop | 3% per rail | 0.11% (1.29 mV VDD, 1.28 mV VSS), ideal supplies on the TopMetal1 pins | r12, a29199b |
-| power | reported | 96.9 mW with the workload's activity | r12, a29199b |
-| DRC, LVS, antenna | clean, no waiver | LVS and antenna clean; DRC clean in r10 | r12, a29199b; r10, b5d6a8a |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r12, a29199b |
-| outline | L, 53% starting utilization, frozen | 53.14% at floorplan, 54.89% placed | r12, a29199b |
-| equivalence | final netlist equal to synthesis, and to the RTL | equiv passed; rtl failed on merged flops, cause fixed in d364200 | r12, a29199b |
-| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r12, a29199b |
-| synthesized cells | 62,000 planned, 93,000 at most | 83,911 | r12, a29199b |
-| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs on RTL and netlists, coverage and mutants pass | r12, a29199b |
-| scan chains | 8, none mixing domains | 7 core chains of 2,292 or 2,293 flops and 1 register chain of 69 | r12, a29199b |
+| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.041 ns (met) | r15, 0bd0d53 |
+| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.033 ns (met) | r15, 0bd0d53 |
+| register clock | 20.0 ns, 0.6 ns uncertainty | met | r15, 0bd0d53 |
+| scan shift mode | 40 ns, both corners | met | r15, 0bd0d53 |
+| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r15, 0bd0d53 |
+| core-domain skew | 0.6 ns | 0.350 ns after the tree, 0.685 ns on the final database (not met) | r14, eec4205 |
+| insertion delay | 2.7 ns | 2.401 ns after the tree, 2.707 ns on the final database (not met) | r14, eec4205 |
+| clock slew | 150 ps at registers | met | r15, 0bd0d53 |
+| slew, capacitance, fanout | Liberty limits | 1 memory input at 0.80 ns against 0.595 ns, 3 outputs up to 325 fF against 300 fF (not met) | r15, 0bd0d53 |
+| static IR drop | 3% per rail | 0.18% (2.15 mV) on VDD, 0.12% (1.38 mV) on VSS, ideal supplies on the TopMetal1 pins | r15, 0bd0d53 |
+| power | reported | 98.3 mW with the workload's activity | r15, 0bd0d53 |
+| DRC, LVS, antenna | clean, no waiver | LVS and antenna clean; DRC see runs/index.rst | r15, 0bd0d53 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r15, 0bd0d53 |
+| outline | L, 53% starting utilization, frozen | 53.14% at floorplan, 54.86% placed | r14, eec4205 |
+| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r15, 0bd0d53 |
+| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r15, 0bd0d53 |
+| synthesized cells | 62,000 planned, 93,000 at most | 83,921 | r14, eec4205 |
+| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | 12 of 12 runs on RTL and both netlists, coverage and mutants pass | r15, 0bd0d53 |
+| scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact | r14, eec4205 |
+| four-state check | no control output unknown after reset | RTL clean; synthesized netlist drives mac_valid unknown from 5.0 us (not met) | r14, eec4205 |
 
 The block is flat, so flat timing across a hierarchy does not arise. Open items
-stand in `signoff/pending`, and the run records are in `runs/`.
+stand in `signoff/pending`, and the run records are in `runs/`. The sign-off
+runs of r12, r13 and r14 were stopped by the out-of-memory killer, because three
+ran at once; r15 ran alone.
 
 ## Repository
 
@@ -72,7 +78,12 @@ kit at `$PDK_ROOT/ihp-sg13g2`, and Python 3 with pytest.
 ## Use
 
 `make test` runs the checks of every landing: the model's tests, the testbench
-and its mutants under `signoff`, the flow through placement, `signoff run --early`
-on the placed database, and the floorplan check. `make place` builds through
-placement into `build/firetail_rge`. `make signoff` rebuilds from a clean checkout
-to GDS and runs the whole sign-off with the project's own scripts.
+with its coverage and mutants under `signoff`, the flow through placement,
+`signoff run --early` on the placed database, and the floorplan check. `make place`
+builds through placement into `build/firetail_rge`. `make signoff` rebuilds from a
+clean checkout to GDS and views, runs the whole sign-off with `--record` (which
+rewrites runs/signoff.csv), and then the project's scripts: scan shift, four-state
+check, floorplan check and clock report. Detailed routing starts only when global
+route reads no worse than ROUTE_SLACK_LIMIT (-0.5 ns by default); the release runs
+set -1.5 so that a dirty pass still reaches GDS. The sign-off wants a machine of
+its own: three at once ran out of 48 GB of memory in runs r12 to r14.
