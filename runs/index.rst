@@ -35,7 +35,7 @@ r14   eec4205     6          place     -0.343   -0.722    n/a     none      n/a 
 r14   eec4205     6          cts       -0.346   -0.7      +0.045  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
 r14   eec4205     6          groute    -0.280   -9.1      -0.056  none      n/a  2.05   r13-r15-eco-and-second-release.rst
 r14   eec4205     6          final     -0.031   -0.053    +0.033  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
-r15   0bd0d53     6          final     +0.041   0         +0.033  n/a       DRC  n/a    r13-r15-eco-and-second-release.rst
+r15   0bd0d53     6          final     +0.041   0         +0.033  n/a       0    2.05   r13-r15-eco-and-second-release.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and

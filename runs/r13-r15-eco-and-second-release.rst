@@ -50,3 +50,50 @@ that reaches round the bank 2 and 3 channel's mouth. Its arrival is 2.707 ns
 against a mean of 2.186 ns. The ECO's extra leaf buffer for that leaf's slowest
 sinks adds to it. The fix belongs in the clock tree stage, which should build a
 separate leaf for sinks inside a channel.
+
+Run r15
+-------
+
+The ECO of r15 on r14's routed database::
+
+   before: setup -3.362 ns, hold -0.023 ns, 16 slew and capacitance violations, 2 clock leaves with slow sinks
+   2 clock leaf buffers added for slow sinks
+   21 nets over the fanout limit only are held
+   3 drivers upsized
+   after: setup 0.041 ns, hold 0.033 ns, 6 slew and capacitance violations
+
+The sign-off ran alone (54 minutes, 3,077 s of it DRC) and ended::
+
+   PASS  slack        42 of 42 items passed, 167 s
+   PASS  drc          3 of 3 items passed, 3077 s
+   PASS  faults       11 of 11 items passed, 174 s
+   SIGNOFF OPEN firetail_rge (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record
+
+=================  ==================================================================
+check              result
+=================  ==================================================================
+slack              setup +0.041 ns, hold +0.033 ns, every mode and corner
+drc, lvs           passed (memories as black boxes, density not checked)
+antenna, routing   passed
+rtl, equiv         passed, with flops with a reset kept apart in synthesis
+gatesim            24 of 24 runs passed
+power, ir          98.3 mW; 2.15 mV (0.18%) worst on VDD, 1.38 mV (0.12%) on VSS
+clocks             passed
+faults             11 of 11 planted faults caught
+electrical         one memory input over its slew limit (bank 3 B_DIN[9], 0.80 ns
+                   against 0.595 ns) and three outputs over 300 fF (worst
+                   u_power.g_bank[3].u_bank.det_rd_data[1], 325 fF), open
+record             16 figures written to runs/signoff.csv
+=================  ==================================================================
+
+The project's scripts then gave: scan shift passed (7 core chains of 2,294 or
+2,295 flops and one register chain of 69), floorplan check passed, four-state
+check failed on the synthesized netlist as in r12, and the clock report failed at
+0.691 ns skew and 2.714 ns insertion delay at the slow corner (0.404 ns and
+1.277 ns fast). The latest sink is again bank 2's `noise_word[16]` at 2.714 ns,
+against a mean of 2.186 ns and an earliest of 2.023 ns.
+
+The memory input's slew comes from the wire. Its driver was upsized and the slew
+did not move, so a buffer beside the memory pin is the next step. The skew needs
+the clock tree stage to give the sinks inside the bank 2 and 3 channel a leaf of
+their own, which means a new clock tree and route.
