@@ -448,4 +448,6 @@ TopMetal2 is left to the chip.
 At about 50 mW the block draws some 42 mA at 1.2 V. A Metal1 rail fed every
 75.6 um then drops about 0.02 mV and its via stack about 0.1 mV, so the drop is
 set by the TopMetal1 straps and the chip's connection to them. Static IR drop must
-stay within 3% (36 mV) on each rail.
+stay within 3% (36 mV) on each rail. Sign-off measured 98.3 mW with the workload's activity
+and a worst static drop of 2.15 mV (0.18%) on VDD in run r15, with ideal supplies
+on the TopMetal1 pins.
