@@ -13,7 +13,9 @@ manual gives the function, the number formats, the timing of a slot, the clockin
 and the physical plan. The bit-exact reference model is `model/firetail_model.py`.
 
 RTL freeze was declared at commit 6118a89, the first release run (r11). Later RTL
-changes need a reason from a report, a review or a failing test.
+changes need a reason from a report, a review or a failing test. One has
+followed, for the failing four-state check of the synthesized netlist: the
+sequencer's pass base, read word and word offset take the core reset.
 
 Slot flow
 ---------

@@ -140,18 +140,18 @@ module ft_sequencer #(
       read_active <= 1'b0;
       correlation_buffer <= 1'b0;
       occupancy_stall <= 1'b0;
+      pass_base <= '0;
+      read_word <= '0;
+      word_offset <= '0;
     end else begin
       correlation_active <= active_next;
       read_active <= read_next;
       correlation_buffer <= buffer_next;
       occupancy_stall <= occupancy_next;
+      pass_base <= base_next;
+      read_word <= word_next;
+      word_offset <= offset_next;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    pass_base <= base_next;
-    read_word <= word_next;
-    word_offset <= offset_next;
   end
 
   // slot actions

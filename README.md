@@ -17,7 +17,10 @@ state.
 
 RTL freeze is declared at commit 6118a89 (run r11), with the outline frozen as
 given in the specification (Floorplan). Later RTL changes need a reason from a
-report, a review or a failing test.
+report, a review or a failing test. One change has followed, for a failing test.
+The sequencer's pass base, read word and word offset take the core reset, since
+the four-state check of the synthesized netlist held a bit of the pass base
+unknown (Verification, "Own checks").
 
 ![final layout](runs/r14-final.png)
 
