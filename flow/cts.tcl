@@ -43,6 +43,56 @@ if {$inner eq ""} {
   error "clock tree: the core has no notch"
 }
 
+proc in_core {x y} {
+  global core inner
+  return [expr {$x > [$core xMin] && $x < [$core xMax] && $y > [$core yMin] && $y < [$core yMax]
+    && !($x > [lindex $inner 0] && $y > [lindex $inner 1])}]
+}
+
+# channels
+# The rows between two facing memories open at one end only, and a wire from the rows beyond
+# the memories goes round through that mouth. Each channel's sinks get a tree of their own,
+# fed by one buffer at the mouth.
+set memories {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    lappend memories $inst
+  }
+}
+set channels {}
+foreach lower $memories {
+  foreach upper $memories {
+    set low [$lower getBBox]
+    set high [$upper getBBox]
+    set x0 [expr {max([$low xMin], [$high xMin])}]
+    set x1 [expr {min([$low xMax], [$high xMax])}]
+    if {[$lower getOrient] ne "MX" || [$upper getOrient] ne "R0" || $x1 <= $x0
+      || [$high yMin] < [$low yMax] || [$high yMin] - [$low yMax] > 200 * $dbu} {
+      continue
+    }
+    set y0 [$low yMax]
+    set y1 [$high yMin]
+    set middle [expr {($y0 + $y1) / 2}]
+    set mouth_x [expr {[in_core [expr {$x0 - 60 * $dbu}] $middle] ? $x0 - 20 * $dbu : $x1 + 20 * $dbu}]
+    lappend channels [list $x0 $y0 $x1 $y1 $mouth_x $middle]
+  }
+}
+utl::report "clock tree: [llength $channels] channels between facing memories"
+
+proc zone_of {node} {
+  global channels
+  lassign $node iterm x y
+  set zone 0
+  foreach channel $channels {
+    incr zone
+    lassign $channel x0 y0 x1 y1
+    if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+      return $zone
+    }
+  }
+  return 0
+}
+
 proc inside_core {x y} {
   global core inner dbu
   set margin [expr {5 * $dbu}]
@@ -125,9 +175,10 @@ proc split_parts {nodes count} {
     [split_parts [lrange $nodes $cut end] [expr {$count - $low}]]]
 }
 
-# a buffer at x y, or at the group's centre, takes the group off net; a child farther than
-# the reach gets repeaters on the way
-proc drive_group {group net master {at {}}} {
+# A buffer at x y, or at the group's centre, takes the group off net, and a child farther than
+# the reach gets repeaters on the way. A lead puts the first repeater of each child that close,
+# so that a buffer with children far apart drives short stubs only.
+proc drive_group {group net master {at {}} {lead 0}} {
   global reach trunk_master
   if {$at eq ""} {
     set at [centre $group]
@@ -140,9 +191,17 @@ proc drive_group {group net master {at {}}} {
     $iterm disconnect
     set target $output
     set distance [expr {abs($x - $centre_x) + abs($y - $centre_y)}]
-    set repeaters [expr {max(0, int(ceil(double($distance) / $reach)) - 1)}]
+    set points {}
+    set start 0.0
+    if {$lead > 0 && $distance > 2 * $lead} {
+      lappend points [expr {double($lead) / $distance}]
+      set start [expr {double($lead) / $distance}]
+    }
+    set repeaters [expr {max(0, int(ceil($distance * (1 - $start) / $reach)) - 1)}]
     for {set k 1} {$k <= $repeaters} {incr k} {
-      set fraction [expr {double($k) / ($repeaters + 1)}]
+      lappend points [expr {$start + (1 - $start) * $k / ($repeaters + 1)}]
+    }
+    foreach fraction $points {
       set target [clock_cell $trunk_master [expr {$centre_x + ($x - $centre_x) * $fraction}] \
         [expr {$centre_y + ($y - $centre_y) * $fraction}] $target]
     }
@@ -153,11 +212,11 @@ proc drive_group {group net master {at {}}} {
 
 # up to eight sinks get a leaf buffer, the larger one where they lie apart, and more get a
 # buffer over up to eight full subregions
-proc build_region {nodes net} {
+proc build_region {nodes net {at {}} {lead 0}} {
   global leaf_master trunk_master leaf_span
   if {[llength $nodes] <= 8} {
     lassign [extent $nodes] width height
-    return [drive_group $nodes $net [expr {$width + $height <= $leaf_span ? $leaf_master : $trunk_master}]]
+    return [drive_group $nodes $net [expr {$width + $height <= $leaf_span ? $leaf_master : $trunk_master}] $at $lead]
   }
   set size 8
   while {$size * 8 < [llength $nodes]} {
@@ -167,7 +226,28 @@ proc build_region {nodes net} {
   foreach part [split_parts $nodes [expr {int(ceil(double([llength $nodes]) / $size))}]] {
     lappend children [build_region $part $net]
   }
-  return [drive_group $children $net $trunk_master]
+  return [drive_group $children $net $trunk_master $at $lead]
+}
+
+# sinks outside the driver's zone are reached through their channel's mouth
+proc build_zoned {nodes net home {at {}} {lead 0}} {
+  global channels trunk_master
+  set zones [dict create]
+  foreach node $nodes {
+    dict lappend zones [zone_of $node] $node
+  }
+  set reached [expr {[dict exists $zones $home] ? [dict get $zones $home] : {}}]
+  dict for {zone members} $zones {
+    if {$zone != $home} {
+      set top [build_region $members $net]
+      lassign [lindex $channels $zone-1] x0 y0 x1 y1 mouth_x mouth_y
+      lappend reached [drive_group [list $top] $net $trunk_master [list $mouth_x $mouth_y]]
+    }
+  }
+  if {[llength $reached] == 1 && ![dict exists $zones $home] && $at eq ""} {
+    return [lindex $reached 0]
+  }
+  return [build_region $reached $net $at $lead]
 }
 
 # wide gates
@@ -196,7 +276,14 @@ foreach gate $gates {
   if {$output eq "NULL" || ![llength [clock_loads $output]]} {
     continue
   }
-  set parts [compact_parts [clock_loads $output] $gate_span]
+  set zones [dict create]
+  foreach node [clock_loads $output] {
+    dict lappend zones [zone_of $node] $node
+  }
+  set parts {}
+  dict for {zone members} $zones {
+    lappend parts {*}[compact_parts $members $gate_span]
+  }
   $gate setLocation {*}[centre [lindex $parts 0]]
   foreach part [lrange $parts 1 end] {
     incr clones
@@ -226,19 +313,22 @@ foreach gate $gates {
     continue
   }
   $output setSigType CLOCK
-  build_region [clock_loads $output] $output
+  lassign [$gate getLocation] x y
+  build_zoned [clock_loads $output] $output [zone_of [list {} $x $y]]
 }
 
 # clock roots
-# a buffer beside each clock pin carries the tree, since the port's driver is weak
+# The top buffer stands beside each clock pin, since the port's driver is weak, and each
+# branch runs straight from it, its first repeater a lead away so that the top drives short
+# stubs only.
+set lead [expr {150 * $dbu}]
 foreach port {core_clk reg_clk} {
   set bterm [$block findBTerm $port]
   set net [$bterm getNet]
   $net setSigType CLOCK
   set box [$bterm getBBox]
-  set top [build_region [clock_loads $net] $net]
-  drive_group [list $top] $net $trunk_master \
-    [inside_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  build_zoned [clock_loads $net] $net 0 \
+    [inside_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $lead
 }
 utl::report "clock tree: $tree_cells buffers, $clones gate clones"
 
@@ -277,10 +367,9 @@ foreach iterm $loads {
   $iterm connect $net
 }
 set first $tree_cells
-set top [build_region [clock_loads $net] $net]
 set box [$bterm getBBox]
-drive_group [list $top] $net $trunk_master \
-  [inside_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+build_zoned [clock_loads $net] $net 0 \
+  [inside_core [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]] $lead
 utl::report "scan enable: [llength $buffers] buffers replaced by [expr {$tree_cells - $first}] for [llength $loads] pins"
 global_connect
 detailed_placement
