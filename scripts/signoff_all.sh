@@ -63,8 +63,8 @@ if [ "$built" -eq 0 ]; then
   step signoff signoff run "$config" --record
   result=$(tail -n 1 "$logs/signoff.log")
   case $result in
-    "SIGNOFF PASS") verdict signoff PASS "$result" ;;
-    "SIGNOFF OPEN") verdict signoff OPEN "$result, pending items only" ;;
+    "SIGNOFF PASS" | "SIGNOFF PASS "*) verdict signoff PASS "$result" ;;
+    "SIGNOFF OPEN" | "SIGNOFF OPEN "*) verdict signoff OPEN "$result" ;;
     *) verdict signoff FAIL "${result:-no verdict}, see $logs/signoff.log" ;;
   esac
 
