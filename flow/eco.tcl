@@ -74,29 +74,51 @@ foreach inst [$block getInsts] {
 }
 
 # slow sinks split off
+# Slow sinks of one leaf that lie apart get a buffer each. In run r17 one buffer at the
+# centre of four slow sinks 960 um apart drove a leaf as long as the one it replaced.
 set leaf_master [[ord::get_db] findMaster sg13g2_buf_8]
 set leaf_count 0
+set cluster_reach [expr {100 * [$block getDbUnitsPerMicron]}]
 dict for {name sinks} $slow_groups {
   set net [$block findNet $name]
-  set sum_x 0
-  set sum_y 0
+  set clusters {}
   foreach iterm $sinks {
     lassign [[$iterm getInst] getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
+    set joined 0
+    for {set k 0} {$k < [llength $clusters]} {incr k} {
+      lassign [lindex $clusters $k 0] seed_x seed_y
+      if {abs($x - $seed_x) + abs($y - $seed_y) <= $cluster_reach} {
+        lset clusters $k 1 [concat [lindex $clusters $k 1] [list $iterm]]
+        set joined 1
+        break
+      }
+    }
+    if {!$joined} {
+      lappend clusters [list [list $x $y] [list $iterm]]
+    }
   }
-  set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaf_count]
-  set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
-  $leaf_net setSigType CLOCK
-  $buffer setLocation [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $leaf_net
-  foreach iterm $sinks {
-    $iterm disconnect
-    $iterm connect $leaf_net
+  foreach cluster $clusters {
+    set members [lindex $cluster 1]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $members {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaf_count]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
+    $leaf_net setSigType CLOCK
+    $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $leaf_net
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $leaf_net
+    }
+    incr leaf_count
   }
-  incr leaf_count
 }
 global_connect
 utl::report "$leaf_count clock leaf buffers added for slow sinks"
@@ -204,7 +226,7 @@ detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
 
 # antennas
 set round 0
-while {[check_antennas -report_file $reports/7_eco_antenna.rpt] && $round < 3} {
+while {[check_antennas -report_file $reports/7_eco_antenna.rpt] && $round < 5} {
   incr round
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
@@ -212,6 +234,23 @@ while {[check_antennas -report_file $reports/7_eco_antenna.rpt] && $round < 3} {
 }
 global_connect
 utl::report "detailed route: [drt::detailed_route_num_drvs] violations, $round antenna rounds"
+
+# unrouted nets
+# In run r17 the router reported no violation and left an ECO clock leaf without wires,
+# which sign-off found open, so a net with loads and no wire stops the stage here.
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+    && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    lappend unrouted [$net getName]
+  }
+}
+if {[llength $unrouted]} {
+  error "detailed route: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
+}
+if {[check_antennas -report_file $reports/7_eco_antenna.rpt]} {
+  utl::warn FLW 1 "antenna violations remain after $round rounds, see $reports/7_eco_antenna.rpt"
+}
 
 write_db $build/7_eco.odb
 
