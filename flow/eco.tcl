@@ -73,6 +73,12 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
+# incremental routing
+# It begins before the new leaf nets are made, as it does before the repair's buffers,
+# whose nets were always routed. Begun after the leaves, it left one of them without
+# wires in runs r17 and r18.
+global_route -start_incremental
+
 # slow sinks split off
 # Slow sinks of one leaf that lie apart get a buffer each. In run r17 one buffer at the
 # centre of four slow sinks 960 um apart drove a leaf as long as the one it replaced.
@@ -153,7 +159,6 @@ if {[llength $held]} {
 }
 
 # repair
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 
 # drivers upsized
