@@ -401,7 +401,13 @@ domain. No chain mixes domains or ends on a synchronizer's first stage. In the
 `shift` mode both clocks run at 40 ns with `scan_en` and `test_mode` high.
 
 Core-domain skew must stay within 0.6 ns and insertion delay within 2.7 ns at the
-registers and macro clock pins.
+registers and macro clock pins. The tree is built by the project's own stage, in
+regions of eight by bisection with repeaters on long edges. The sinks inside each
+channel between facing memories get a tree of their own, fed from the channel's
+open end, since a leaf that mixed them with sinks beyond the memories reached
+them round the memories and set the skew of run r15 (0.691 ns). Run r17 read
+0.540 ns skew and 2.671 ns insertion delay at the slow corner on its final
+database.
 
 Floorplan
 ---------
