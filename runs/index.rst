@@ -36,11 +36,13 @@ r14   eec4205     6          cts       -0.346   -0.7      +0.045  n/a       n/a 
 r14   eec4205     6          groute    -0.280   -9.1      -0.056  none      n/a  2.05   r13-r15-eco-and-second-release.rst
 r14   eec4205     6          final     -0.031   -0.053    +0.033  n/a       n/a  n/a    r13-r15-eco-and-second-release.rst
 r15   0bd0d53     6          final     +0.041   0         +0.033  n/a       0    2.05   r13-r15-eco-and-second-release.rst
-r16   3f63697     6          final     +0.041   0         +0.033  none      0    2.05   r16-r18-release-runs.rst
-r17   e8026c2     6          place     -0.074   -0.211    n/a     none      n/a  1.83   r16-r18-release-runs.rst
-r17   e8026c2     6          cts       -0.111   -0.4      +0.045  n/a       n/a  n/a    r16-r18-release-runs.rst
-r17   e8026c2     6          groute    -0.977   -9.6      +0.025  none      n/a  n/a    r16-r18-release-runs.rst
-r17   e8026c2     6          final     +0.101   0         +0.037  n/a       0    2.05   r16-r18-release-runs.rst
+r16   3f63697     6          final     +0.041   0         +0.033  none      0    2.05   r16-r19-release-runs.rst
+r17   e8026c2     6          place     -0.074   -0.211    n/a     none      n/a  1.83   r16-r19-release-runs.rst
+r17   e8026c2     6          cts       -0.111   -0.4      +0.045  n/a       n/a  n/a    r16-r19-release-runs.rst
+r17   e8026c2     6          groute    -0.977   -9.6      +0.025  none      n/a  n/a    r16-r19-release-runs.rst
+r17   e8026c2     6          final     +0.101   0         +0.037  n/a       0    2.05   r16-r19-release-runs.rst
+r18   f20ab33     6          eco       n/a      n/a       n/a     n/a       n/a  n/a    r16-r19-release-runs.rst
+r19   efaa918     6          final     +0.093   0         +0.037  n/a       0    2.05   r16-r19-release-runs.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and

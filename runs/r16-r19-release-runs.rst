@@ -1,4 +1,4 @@
-Release runs r16 to r18
+Release runs r16 to r19
 =======================
 
 Run r16
@@ -210,4 +210,44 @@ nets before it began incremental global routing, while the repair's buffers, who
 nets were always routed, come after that start. Commit efaa918 begins incremental
 routing before the leaves are made.
 
-runs/signoff.csv holds the figures that r17's sign-off wrote with `--record`.
+Run r19
+-------
+
+Run r19 took r17's routed database through the ECO of commit efaa918, then
+finish, views and the sign-off of that commit (8 threads), with no other sign-off
+beside it. The ECO took 35 minutes::
+
+   before: setup -0.315 ns, hold -0.045 ns, 24 slew and capacitance violations, 1 clock leaves with slow sinks
+   2 clock leaf buffers added for slow sinks
+   9 drivers upsized
+   detailed route: 0 violations, 4 antenna rounds
+   after: setup 0.093 ns, hold 0.037 ns, 5 slew and capacitance violations
+
+Every net had wires after the ECO, and routing, LVS, parasitics and antenna
+passed. The sign-off ended::
+
+   PASS  drc          3 of 3 items passed, 3395 s
+   PASS  faults       11 of 11 items passed, 203 s
+   SIGNOFF OPEN firetail_rge (not signed off): 29 passed; open: electrical; not applicable: frozen, rebuilt, levels, record
+
+.. image:: r19-final.png
+
+=====================================  ==========
+figure                                 r19
+=====================================  ==========
+sign-off setup WNS, ns                 +0.093
+sign-off hold WNS, ns                  +0.037
+core skew, final (slow / fast), ns     0.540 / 0.260
+insertion, final (slow / fast), ns     2.671 / 1.174
+power, mW                              99.8
+IR drop VDD / VSS                      0.165% / 0.124%
+DRC (sign-off deck)                    clean, 3,395 s
+=====================================  ==========
+
+Electrical stayed open on memory inputs only (both modes). Bank 3 B_DIN[8], from
+the bank's write register, read 0.9205 ns against 0.5952 ns at the slow corner
+and 0.5362 ns against 0.476 ns at the typical. Bank 0 B_BIST_DIN[30] and
+A_DIN[30], each tied low by a tie cell away from the pin, read up to 0.5221 ns at
+the typical and 0.4609 ns at the fast corner (0.38 ns). No output was over
+300 fF. The clock report and the floorplan check passed on the final database (run
+beside the sign-off), and runs/signoff.csv holds r19's figures.

@@ -13,8 +13,10 @@ The design is not signed off. Run r16, `make signoff` from a clean checkout of
 3f63697, gave SIGNOFF OPEN with 29 checks passed and electrical open. Run r17, the
 same from e8026c2 with the new clock tree and the sequencer's reset, met setup,
 hold, skew, insertion delay and the four-state check, and failed routing, LVS,
-parasitics and antenna on two nets that its ECO left behind. The ECO has been
-changed since (see runs/). The table below gives the state.
+parasitics and antenna on two nets that its ECO left behind. Run r19 took r17's
+routed database through the mended ECO of efaa918 and gave SIGNOFF OPEN again,
+29 checks passed, with only three memory inputs over their slew limits open. The
+table below gives the state.
 
 RTL freeze is declared at commit 6118a89 (run r11), with the outline frozen as
 given in the specification (Floorplan). Later RTL changes need a reason from a
@@ -23,43 +25,44 @@ The sequencer's pass base, read word and word offset take the core reset, since
 the four-state check of the synthesized netlist held a bit of the pass base
 unknown (Verification, "Own checks").
 
-![final layout](runs/r17-final.png)
+![final layout](runs/r19-final.png)
 
 ## Targets and measured results
 
-Figures are from run r17 (`make signoff` from a clean checkout of e8026c2) unless
+Figures are from run r19 (r17's routed database, `make signoff` from a clean
+checkout of e8026c2, through the ECO, finish, views and sign-off of efaa918) unless
 another run is named. Sign-off's figures are with extracted parasitics, 5% OCV and
 the clock tree propagated.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.101 ns (met) | r17, e8026c2 |
-| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.037 ns (met) | r17, e8026c2 |
-| register clock | 20.0 ns, 0.6 ns uncertainty | met | r17, e8026c2 |
-| scan shift mode | 40 ns, both corners | met | r17, e8026c2 |
-| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r17, e8026c2 |
-| core-domain skew | 0.6 ns | 0.540 ns slow, 0.260 ns fast on the final database (met; 0.439 ns after the tree) | r17, e8026c2 |
-| insertion delay | 2.7 ns | 2.671 ns slow, 1.174 ns fast on the final database (met; 2.589 ns after the tree) | r17, e8026c2 |
-| clock slew | 150 ps at registers | 108 ps at typical (met) | r17, e8026c2 |
-| slew, capacitance, fanout | Liberty limits | memory inputs up to 0.915 ns against 0.595 ns slow (bank 3 B_DIN[8]) and over the typical and fast limits at bank 0, one output at 304 fF against 300 fF (not met) | r17, e8026c2 |
-| static IR drop | 3% per rail | 0.165% (1.98 mV) on VDD, 0.124% (1.49 mV) on VSS, ideal supplies on the TopMetal1 pins | r17, e8026c2 |
-| power | reported | 99.8 mW with the workload's activity | r17, e8026c2 |
-| DRC | clean, no waiver | clean (memories as black boxes, density not checked) | r17, e8026c2 |
-| LVS, routing, parasitics | clean, every net routed | one ECO clock leaf net left without wires (not met; clean in r16) | r17, e8026c2 |
-| antenna | clean | one net at ratio 225 against 200 (not met; clean in r16) | r17, e8026c2 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r17, e8026c2 |
+| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.093 ns (met) | r19, efaa918 |
+| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.037 ns (met) | r19, efaa918 |
+| register clock | 20.0 ns, 0.6 ns uncertainty | met | r19, efaa918 |
+| scan shift mode | 40 ns, both corners | met | r19, efaa918 |
+| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r19, efaa918 |
+| core-domain skew | 0.6 ns | 0.540 ns slow, 0.260 ns fast on the final database (met; 0.439 ns after the tree in r17) | r19, efaa918 |
+| insertion delay | 2.7 ns | 2.671 ns slow, 1.174 ns fast on the final database (met; 2.589 ns after the tree in r17) | r19, efaa918 |
+| clock slew | 150 ps at registers | met (108 ps at typical in r17) | r19, efaa918 |
+| slew, capacitance, fanout | Liberty limits | bank 3 B_DIN[8] 0.921 ns against 0.595 ns slow, bank 0 B_BIST_DIN[30] and A_DIN[30] over the typical (0.476 ns) and fast (0.38 ns) limits (not met); no output over its load limit | r19, efaa918 |
+| static IR drop | 3% per rail | 0.165% (1.98 mV) on VDD, 0.124% (1.49 mV) on VSS, ideal supplies on the TopMetal1 pins | r19, efaa918 |
+| power | reported | 99.8 mW with the workload's activity | r19, efaa918 |
+| DRC | clean, no waiver | clean (memories as black boxes, density not checked) | r19, efaa918 |
+| LVS, routing, parasitics | clean, every net routed | clean (one ECO leaf net open in r17) | r19, efaa918 |
+| antenna | clean | clean (one net at ratio 225 in r17) | r19, efaa918 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r19, efaa918 |
 | outline | L, 53% starting utilization, frozen | 53.16% at floorplan, 54.91% placed | r17, e8026c2 |
-| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r17, e8026c2 |
-| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r17, e8026c2 |
+| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r19, efaa918 |
+| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r19, efaa918 |
 | synthesized cells | 62,000 planned, 93,000 at most | 83,839 | r17, e8026c2 |
-| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage and mutants pass | r17, e8026c2 |
+| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage and mutants pass | r19, efaa918 |
 | scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact on the final netlist | r17, e8026c2 |
 | four-state check | no control output unknown after reset | RTL and synthesized netlist clean (met) | r17, e8026c2 |
 
 The block is flat, so flat timing across a hierarchy does not arise. Open items
 stand in `signoff/pending`, and the run records are in `runs/`. The sign-off
 runs of r12, r13 and r14 were stopped by the out-of-memory killer, because three
-ran at once. Runs r15 to r17 each ran their sign-off with no other beside it.
+ran at once. Runs r15 to r19 each ran their sign-off with no other beside it.
 
 ## Repository
 
