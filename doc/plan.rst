@@ -374,8 +374,9 @@ takes no credit for correlation that overlaps capture.
 
 `LANE_HYPS` is 6, the lowest legal value. The requirements' estimate of about
 31,000 cells cannot be reached at any legal value, since at 6 the eight lanes
-alone synthesize to 31,692 cells and the power unit to 20,832, and the block to
-82,131 cells before tie cells (flow/report_units.py on the synthesized netlist).
+alone synthesize to 32,410 cells and the power unit to 20,843, and the block to
+83,833 cells besides its six memories, before the layout's tie cells
+(flow/report_units.py on the synthesized netlist of run r23).
 Every scan flop has a reset pin, so each of the 13,800 flops without a reset holds
 it with a tie cell of its own, and the layout carries about 14,400 tie cells as a
 known area cost (about 0.1 mm2). The workload run of the bench measured `slot_cycles`

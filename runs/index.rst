@@ -52,6 +52,9 @@ r21   49c9425     6          groute    -0.133   -1.0      +0.052  none      n/a 
 r21   49c9425     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r20-closure.rst
 r21   49c9425     6          final     -0.026   -0.0      +0.036  n/a       0    2.07   r20-closure.rst
 r22   2ab3b1e     6          final     +0.064   0         +0.036  n/a       0    2.07   r20-closure.rst
+r23   521826b     6          groute    -0.133   -1.0      +0.052  none      n/a  2.06   r20-closure.rst
+r23   521826b     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r20-closure.rst
+r23   521826b     6          final     +0.064   0         +0.036  n/a       0    2.07   r20-closure.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and

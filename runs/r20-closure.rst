@@ -1,5 +1,5 @@
-Run r20 and the trials before it
-================================
+Runs r20 to r23 and the trials before them
+==========================================
 
 Run r20 was `make signoff` from a clean checkout of commit 97771ff with the
 Makefile's defaults (8 threads, ROUTE_SLACK_LIMIT -0.5). The changes behind it
@@ -130,6 +130,72 @@ DRC (sign-off deck)                    clean, 3,152 s
 Scan shift, the four-state check, the floorplan check and the clock report
 passed on its final database. Its runs/signoff.csv was not taken, since the
 closing figures must come from a clean run.
+
+Run r23: the closing run
+------------------------
+
+Run r23 was `make signoff` from a clean clone of commit 521826b, with the
+Makefile's defaults (8 threads, ROUTE_SLACK_LIMIT -0.5) and no variable on the
+command line, and no other sign-off beside it. Its routed database equals r21's
+and its ECO database and final database equal r22's (the same checksums), so the
+flow repeated to the last digit at a fixed thread count. The build took 75
+minutes and the sign-off 57. The wrapper's summary::
+
+   sign-off of 521826b in 137 min
+   checkout       PASS      0 s  commit 521826b
+   build          PASS   4520 s  synthesis to GDS and views
+   signoff        PASS   3423 s  SIGNOFF PASS firetail_rge: 30 passed; not applicable: frozen, rebuilt, levels, record
+   scan_shift     PASS     84 s  every chain shifts intact
+   xcheck         PASS    119 s  no unknown output after reset, RTL and netlist
+   floorplan      PASS      8 s  check_floorplan: all passed
+   clock_report   PASS     76 s  skew and insertion delay within limits
+   overall PASS
+
+Sign-off's lines for the checks that r20 and r21 missed, and the die-area goal::
+
+   PASS  electrical   19 of 19 items passed, 168 s
+   PASS  slack        42 of 42 items passed, 180 s
+   PASS  drc          3 of 3 items passed, 3202 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+   setup/func/slow_1p08V_125C: 0.063724 ns (at least 0), u_power.writeback_stall_reg/Q to u_lane_1.g_slot[1].u_accumulator.u_accumulate_gate.u_cell/GATE
+   hold/func/fast_1p32V_m40C: 0.036405 ns (at least 0), u_capture.write_address[3]_reg/Q to u_capture.g_buffer[0].u_sram.u_macro/A_ADDR[3]
+   die_area_um2/min: 5.9631e+06 (at least 5.963e+06)
+   die_area_um2/max: 5.9631e+06 (at most 5.9632e+06)
+
+.. image:: r23-final.png
+
+=====================================  ==========
+figure                                 r23
+=====================================  ==========
+global route setup / hold, ns          -0.133 / +0.052
+detailed route setup / hold, ns        -0.004 / +0.024 (extracted)
+setup / hold after ECO (flow), ns      +0.064 / +0.036
+sign-off setup / hold WNS, ns          +0.064 / +0.036
+worst memory input slew, final, ns     0.418 slow, 0.164 fast
+tree skew / insertion, slow, ns        0.246 / 2.366
+final skew / insertion, slow, ns       0.326 / 2.372
+final skew / insertion, fast, ns       0.196 / 1.075
+worst clock pin slew, slow, ps         67
+utilization, floorplan / placed        53.16% / 55.06%
+tie cells, final database              14,360 (0.10 mm2)
+power, mW                              104.5
+IR drop VDD / VSS                      0.10% / 0.11%
+DRC (sign-off deck)                    clean, 3,202 s
+=====================================  ==========
+
+Global route read the worst setup slack 0.129 ns below detailed route and
+0.197 ns below the final figure, of which the ECO's two upsized clock-gate
+enable drivers account for 0.068 ns. The per-endpoint gap described under
+"Global route against the final figures" was not corrected and stays open.
+
+The flow's final report lists fanout over 8 on some nets because it counts the
+antenna diodes on them: wire19076/X drives 18 sg13g2_antennanp and 5 logic inputs,
+wire30993/X 19 and 4 (read from r23's final database). Sign-off counts diodes as
+load and not as fanout, and read 5 and 4. That antenna repair puts 18 or more
+diodes on one net is listed as a weakness; its cause was not traced. The worst output
+load at the slow corner is 293.8 fF against 300 fF (bank 1 `word[23]_reg/Q`), the
+closest electrical margin in the run.
 
 Memory input slew
 -----------------
