@@ -59,8 +59,9 @@ fi
 if [ "$built" -eq 0 ]; then
 
   # sign-off tool, both modes
-  # the figures go to runs/signoff.csv, which is committed with the run's record
-  step signoff signoff run "$config" --record
+  # the figures go to runs/signoff.csv, which is committed with the run's record;
+  # the release bars apply, so an item left on the pending list fails the run
+  step signoff signoff run "$config" --record --release
   result=$(tail -n 1 "$logs/signoff.log")
   case $result in
     "SIGNOFF PASS" | "SIGNOFF PASS "*) verdict signoff PASS "$result" ;;

@@ -93,7 +93,7 @@ kit at `$PDK_ROOT/ihp-sg13g2`, and Python 3 with pytest.
 with its coverage and mutants under `signoff`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan check. `make place`
 builds through placement into `build/firetail_rge`. `make signoff` rebuilds from a
-clean checkout to GDS and views, runs the whole sign-off with `--record` (which
+clean checkout to GDS and views, runs the whole sign-off with `--record --release` (which
 rewrites runs/signoff.csv), and then the project's scripts: scan shift, four-state
 check, floorplan check and clock report. Detailed routing starts only when global
 route reads no worse than ROUTE_SLACK_LIMIT (-0.5 ns by default), and release runs
