@@ -50,7 +50,7 @@ if [ "$built" -eq 0 ]; then
   verdict build PASS "synthesis to GDS and views"
 else
   verdict build FAIL "see $logs/build.log"
-  for name in signoff scan_shift xcheck floorplan clock_report; do
+  for name in signoff scan_shift xcheck floorplan clock_report views_check; do
     seconds=0
     verdict "$name" FAIL "not run, the build failed"
   done
@@ -97,6 +97,13 @@ if [ "$built" -eq 0 ]; then
     verdict clock_report PASS "skew and insertion delay within limits"
   else
     verdict clock_report FAIL "see $logs/clock_report.log"
+  fi
+
+  step views_check make views-check
+  if [ "$status" -eq 0 ]; then
+    verdict views_check PASS "$(grep -m 1 '^Read-back' "$build/views/readback.rst"), layout stream matches the database"
+  else
+    verdict views_check FAIL "see $logs/views_check.log"
   fi
 fi
 
