@@ -196,9 +196,9 @@ if {$part eq "model"} {
 }
 
 # constraints of one mode
-# The budgets count from the clock's arrival at a reference register, which neither the
-# timing model nor a chip's timer can name. Each is written out as a number at this corner, the late arrival
-# under a maximum delay and the early one under a minimum, as the timer applies them.
+# The budgets count from the clock's arrival at a reference register, which the timing model
+# does not contain. Each is written out as a number at this corner, the late arrival under a
+# maximum delay and the early one under a minimum, as the timer applies them.
 if {$part eq "func"} {
   set ::SIGNOFF_MODE func
   read_constraints $::env(SDC_FILE)
