@@ -8,7 +8,7 @@ MODEL_CORNER_slow_1p08V_125C := $(if $(WRONG_CORNER),fast_1p32V_m40C,slow_1p08V_
 MODEL_CORNER_fast_1p32V_m40C := $(if $(WRONG_CORNER),slow_1p08V_125C,fast_1p32V_m40C)
 READBACK := $(VIEWS)/readback$(if $(WRONG_CORNER),_wrong_corner)
 
-.PHONY: views views-check
+.PHONY: views views-check pin-table
 
 # pattern rules would otherwise delete these as intermediate files
 VIEW_FILES := $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/firetail_rge_$(corner).spef \
@@ -76,3 +76,7 @@ $(VIEWS)/layout_check.txt: $(VIEWS)/firetail_rge.gds $(BUILD)/8_final.def script
 	  || (cat $@.partial; exit 1)
 	@mv $@.partial $@
 	@cat $@
+
+# the pin table of the integration notes, committed
+pin-table: $(VIEWS)/firetail_rge.lef scripts/lef_pins.py
+	python3 scripts/lef_pins.py $< > doc/integration_pins.rst

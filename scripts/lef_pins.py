@@ -52,10 +52,10 @@ def main():
         positions = [position for position, _ in pins]
         label = base if len(pins) == 1 and pins[0][1] == base else f"{base}[{len(pins) - 1}:0]" \
             if len(pins) > 1 else pins[0][1]
-        rows.append((min(positions), side, label, direction, layer, f"{min(positions):.2f} to {max(positions):.2f}"))
+        rows.append((min(positions), side, label, direction, layer, f"{min(positions):.2f}" if len(pins) == 1 else f"{min(positions):.2f} to {max(positions):.2f}"))
     rows.sort(key=lambda row: (row[1], row[0]))
 
-    header = ("port", "direction", "layer", "edge", "centres along the edge, um")
+    header = ("port", "direction", "layer", "edge", "centre along the edge, um")
     widths = [max(len(header[0]), *(len(row[2]) for row in rows)), 9, 6,
               max(len(header[3]), *(len(row[1]) for row in rows)), len(header[4])]
     rule = "  ".join("=" * width for width in widths)
