@@ -5,7 +5,7 @@ SIGNOFF   := signoff/firetail_rge.toml
 
 export BUILD LANE_HYPS THREADS
 
-.PHONY: all test ci cases model-test bench place early floorplan-check signoff clean
+.PHONY: all test ci cases model-test bench place early floorplan-check signoff record clean
 
 all: place
 
@@ -42,6 +42,10 @@ test:
 
 signoff:
 	bash scripts/signoff_all.sh
+
+# the figures that release runs are held to, rewritten from the built design
+record:
+	signoff run $(SIGNOFF) --record
 
 clean:
 	rm -rf $(BUILD)

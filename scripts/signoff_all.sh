@@ -59,9 +59,10 @@ fi
 if [ "$built" -eq 0 ]; then
 
   # sign-off tool, both modes
-  # the figures go to runs/signoff.csv, which is committed with the run's record;
-  # the release bars apply, so an item left on the pending list fails the run
-  step signoff signoff run "$config" --record --release
+  # The release bars apply, so an item left on the pending list fails the run, and the main
+  # figures must lie within 2% of the committed runs/signoff.csv. Sign-off writes that file
+  # only in a run of its own (make record).
+  step signoff signoff run "$config" --release
   result=$(tail -n 1 "$logs/signoff.log")
   case $result in
     "SIGNOFF PASS" | "SIGNOFF PASS "*) verdict signoff PASS "$result" ;;
@@ -99,7 +100,7 @@ if [ "$built" -eq 0 ]; then
     verdict clock_report FAIL "see $logs/clock_report.log"
   fi
 
-  step views_check make views-check
+  step views_check make -j 2 THREADS=4 views-check
   if [ "$status" -eq 0 ]; then
     verdict views_check PASS "$(grep -m 1 '^Read-back' "$build/views/readback.rst"), layout stream matches the database"
   else

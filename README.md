@@ -93,9 +93,10 @@ kit at `$PDK_ROOT/ihp-sg13g2`, and Python 3 with pytest.
 with its coverage and mutants under `signoff`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan check. `make place`
 builds through placement into `build/firetail_rge`. `make signoff` rebuilds from a
-clean checkout to GDS and views, runs the whole sign-off with `--record --release` (which
-rewrites runs/signoff.csv), and then the project's scripts: scan shift, four-state
-check, floorplan check and clock report. Detailed routing starts only when global
+clean checkout to GDS and views, runs the whole sign-off with `--release`, which holds
+the main figures to runs/signoff.csv, and then the project's scripts: scan shift,
+four-state check, floorplan check, clock report and the views' read-back. `make record`
+rewrites runs/signoff.csv in a sign-off run of its own. Detailed routing starts only when global
 route reads no worse than ROUTE_SLACK_LIMIT (-0.5 ns by default), and release runs
 use the default. The sign-off wants a machine of
 its own: three at once ran out of 48 GB of memory in runs r12 to r14.
