@@ -5,7 +5,7 @@ SIGNOFF   := signoff/firetail_rge.toml
 
 export BUILD LANE_HYPS THREADS
 
-.PHONY: all test ci cases model-test bench place early floorplan-check signoff clean
+.PHONY: all test ci cases model-test bench place early floorplan-check reset-phase signoff clean
 
 all: place
 
@@ -35,6 +35,10 @@ early: $(BUILD)/4_place.odb
 
 floorplan-check: $(BUILD)/4_place.odb
 	openroad -exit -no_init scripts/check_floorplan.tcl
+
+# register resets against both clocks on the final netlist, with slow-corner delays
+reset-phase: $(BUILD)/8_final.odb
+	bash scripts/reset_phase.sh
 
 # the checks that run on every landing
 test:
