@@ -62,9 +62,9 @@ S2    high      A pause in the next slot's samples froze the      A slot's corre
                 bank pipeline and held back the previous slot's   previous slot's last write-back, and the          early_slot_start
                 last write-back, detection and records.           detector uses port A while the bank pipeline is
                                                                   frozen.
-S3    medium    A register-domain reset cleared write enable,     Only the request flop is reset. Write enable,     test=reg_reset
-                address and data at different times while the     address and data load only when a request is
-                core still saw the request.                       accepted, and hold until the core sees it fall.
+S3    medium    A register-domain reset cleared write enable,     Only the request flop is reset. Write enable,     test=reg_reset; make
+                address and data at different times while the     address and data load only when a request is      reset-phase with delays,
+                core still saw the request.                       accepted, and hold until the core sees it fall.   FAULT=hold_reset
 S4    medium    A core reset dropped `reg_ack` in mid-handshake   `reg_ack` is held until `reg_req` falls and the   test=core_reset; fault
                 and repeated a finished write after the reset.    request to the core is withdrawn once             ack_not_held
                                                                   acknowledged. Clearing only the first

@@ -92,8 +92,10 @@ kit at `$PDK_ROOT/ihp-sg13g2`, and Python 3 with pytest.
 `make test` runs the checks of every landing: the model's tests, the testbench
 with its coverage and mutants under `signoff`, the flow through placement,
 `signoff run --early` on the placed database, and the floorplan check. `make place`
-builds through placement into `build/firetail_rge`. `make signoff` rebuilds from a
-clean checkout to GDS and views, runs the whole sign-off with `--record --release` (which
+builds through placement into `build/firetail_rge`. `make reset-phase` runs
+register resets at 38 phases of a write on the final netlist with slow-corner SDF
+delays in Icarus (Verification, "Register resets with delays"). `make signoff`
+rebuilds from a clean checkout to GDS and views, runs the whole sign-off with `--record --release` (which
 rewrites runs/signoff.csv), and then the project's scripts: scan shift, four-state
 check, floorplan check and clock report. Detailed routing starts only when global
 route reads no worse than ROUTE_SLACK_LIMIT (-0.5 ns by default), and release runs
