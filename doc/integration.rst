@@ -132,7 +132,11 @@ Resets
 released inside the block through a two-flop synchronizer in every domain that it
 reaches, so the chip needs no synchronizer of its own. Either may be asserted
 alone. A register-port reset in the middle of a write leaves the register with
-its old or its new value, never a mix (design review, finding S3).
+its old or its new value, never a mix (design review, finding S3). The reset phase
+check showed this at 38 phases of the reset against both clocks, on the final
+netlist with slow-corner delays on the register port's cells. Icarus has no timing
+checks, so metastability was not simulated (Verification, "Register resets with
+delays").
 
 Scan
 ----
