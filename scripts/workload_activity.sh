@@ -44,6 +44,8 @@ endmodule
 
 bind firetail_rge_tb activity_dump dump ();
 EOF
+
+# the bench's own signals stay out of the trace
 cat > "$work/activity.vlt" <<EOF
 \`verilator_config
 tracing_off -scope "firetail_rge_tb" -levels 1
@@ -57,8 +59,9 @@ EOF
 # leaves out of its traces unless told otherwise.
 bench_start=$SECONDS
 memories=$kit/sg13g2_sram/verilog
-verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore -ftaskify-all-forked -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
-  -j "${THREADS:-4}" --top-module firetail_rge_tb --Mdir "$work/obj" -o bench "$work/activity.vlt" \
+verilator --binary --timing --timescale 1ns/1ps --trace-saif --trace-underscore -ftaskify-all-forked \
+  -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL -j "${THREADS:-4}" \
+  --top-module firetail_rge_tb --Mdir "$work/obj" -o bench "$work/activity.vlt" \
   "$work/netlist.v" "$work/cells.v" tb/cells/sg13g2_slgcp_1.v \
   "$memories/RM_IHPSG13_1P_256x64_c2_bm_bist.v" \
   "$memories/RM_IHPSG13_2P_256x32_c2_bm_bist.v" \
