@@ -71,8 +71,10 @@ Power
 Sign-off's power check gives 104.5 mW at the typical corner (1.20 V, 25 C) with
 the activity of the workload's simulation at 143 MHz (run r23): 51.9 mW in the
 clock network, 34.7 mW in registers, 14.0 mW in logic and 4.0 mW in the six
-memories. Leakage is 0.03 mW. `make reports` gives power at the slow and fast
-corners from the same workload on the final netlist.
+memories. Leakage is 0.03 mW. `make reports` takes the activity of the same
+workload from a gate-level run of the final netlist, with every pin annotated, and
+gives 85.4 mW at the slow corner and 128.3 mW at the fast corner (1.32 V, -40 C) on
+the final database of run r23.
 
 Clocks
 ------
@@ -193,6 +195,11 @@ flat, from the netlist, the SPEF and the resolved constraints, or keep that much
 margin on the block's inputs. For the two reset inputs the model gives a setup
 arc against the clock, while the block bounds them by a maximum delay that ignores
 clock latency, so the two are not compared.
+
+`make reports` writes, for each mode and corner, the worst setup and hold paths
+in full, the clock latency and skew, the slew, capacitance and fanout summary, and
+in functional mode power with the workload's activity, into
+build/firetail_rge/reports/release.
 
 `make views-check` reads the views back as the chip would and compares them with
 flat timing of the final database at the same budgets, port by port. The table and

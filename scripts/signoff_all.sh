@@ -50,7 +50,7 @@ if [ "$built" -eq 0 ]; then
   verdict build PASS "synthesis to GDS and views"
 else
   verdict build FAIL "see $logs/build.log"
-  for name in signoff scan_shift xcheck floorplan clock_report views_check; do
+  for name in signoff scan_shift xcheck floorplan clock_report views_check reports; do
     seconds=0
     verdict "$name" FAIL "not run, the build failed"
   done
@@ -105,6 +105,13 @@ if [ "$built" -eq 0 ]; then
     verdict views_check PASS "$(grep -m 1 '^Read-back' "$build/views/readback.rst"), layout stream matches the database"
   else
     verdict views_check FAIL "see $logs/views_check.log"
+  fi
+
+  step reports make reports
+  if [ "$status" -eq 0 ]; then
+    verdict reports PASS "timing, clock, electrical and power by mode and corner"
+  else
+    verdict reports FAIL "see $logs/reports.log"
   fi
 fi
 
