@@ -55,11 +55,20 @@ r22   2ab3b1e     6          final     +0.064   0         +0.036  n/a       0   
 r23   521826b     6          groute    -0.133   -1.0      +0.052  none      n/a  2.06   r20-closure.rst
 r23   521826b     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r20-closure.rst
 r23   521826b     6          final     +0.064   0         +0.036  n/a       0    2.07   r20-closure.rst
+r24   12a203b     6          groute    -0.133   -1.0      +0.052  none      n/a  2.06   r24-r25-release.rst
+r24   12a203b     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r24-r25-release.rst
+r25   260efae     6          groute    -0.133   -1.0      +0.052  none      n/a  2.06   r24-r25-release.rst
+r25   260efae     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r24-r25-release.rst
+r25   260efae     6          final     +0.064   0         +0.036  n/a       0    2.07   r24-r25-release.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and
 its final figures are sign-off's. DRC there is the sign-off deck's count on the
 final GDS. Runs r10 and r11 give global-route setup after repair where a repair ran.
+
+Runs r24 and r25 rebuilt r23's placed, clock-tree, global-route, routed and final
+databases with the same checksums, so their flow figures are r23's. Sign-off did
+not run in r24, so it has no final row.
 
 Synthesis slack is the timing estimate of flow/synth_timing.tcl, with ideal clocks
 and no wires. Placement hold is with ideal clocks, before the clock tree.
