@@ -5,8 +5,8 @@ Integration notes
 instance serves one sector. This page gives what the chip must provide and what
 it can rely on. Ports and registers are in the interface reference, and the
 function in the specification. Figures are from the closing run r23 (commit
-521826b) and from the views built from its final database, unless another run is
-named.
+521826b) and from the views of its final database, which the release run r25
+rebuilt to the last digit, unless another run is named.
 
 Outline and keep-out
 --------------------
@@ -35,8 +35,8 @@ only the block's supply straps, and TopMetal2 is free for the chip. The block's
 rows stop 10.08 um inside the west and east edges and 11.34 um inside the south
 and north edges (21 sites and 3 rows). The chip should keep its own cells and
 macros at least that far from the outline too, so that the pin access on Metal2 and
-Metal3 stays open. This is a recommendation from the block's own margins; no
-chip-level placement was run.
+Metal3 stays open. This recommendation follows the block's own margins, and no
+chip-level placement was run to test it.
 
 Pins
 ----
@@ -54,8 +54,8 @@ Supplies
 
 VDD and VSS are pins on TopMetal1: vertical straps 2.2 um wide, at a pitch of
 75.6 um for each net, VSS at x = 22.58 + 75.6 k um and VDD at x = 60.38 + 75.6 k um
-(left edges). They run from y = 11.12 to 1075.66 um east of the notch wall and up
-to 2140.11 um west of it, 38 for VSS and 37 for VDD. The chip's grid lands on them
+(left edges). They run from about y = 11 um up to 1075.7 um east of the notch wall
+and up to about 2140 um west of it, 38 for VSS and 37 for VDD. The chip's grid lands on them
 from TopMetal2 with horizontal straps and TopVia2 wherever the two cross.
 Below TopMetal1 the block has its own grid: Metal1 rails under the rows, joined to
 TopMetal1 by via stacks, and Metal5 straps over the memories.
@@ -81,7 +81,7 @@ Clocks
 
 `core_clk` runs at 143 MHz (7.0 ns) and `reg_clk` at 50 MHz (20.0 ns). They are
 asynchronous to each other. The register-port handshake assumes that `reg_clk` is
-no faster than `core_clk`: an acknowledge that is still crossing when the register
+no faster than `core_clk`. An acknowledge that is still crossing when the register
 reset ends must arrive before the next request is accepted.
 
 The chip balances its tree against the block's insertion delay. From the clock
@@ -123,7 +123,10 @@ core_rst_n, reg_rst_n          own clock  at most one period, no hold check
 Every input is assumed driven by `sg13g2_buf_2` and every output loaded with
 20 fF. Five inputs carry long nets inside the block, which the chip's driver sees
 as load: `slot_strobe` (187 fF at the slow corner) and `smp_q[8]` to `smp_q[11]`
-(102 to 156 fF). All other inputs load the chip with 3 to 5 fF.
+(102 to 156 fF). Of the other inputs, `scan_en` and the two clocks load the chip
+with 19 to 20 fF, the rest with at most 13.4 fF, and the eleven write-data bits
+that no register uses with none (slow corner, from the timing model's pins). The
+timing models also list VDD and VSS as pins, with no arc.
 
 In scan shift every port has 10 ns each way against a 40 ns clock.
 
@@ -169,6 +172,7 @@ firetail_rge_slow_1p08V_125C.spef          parasitics at the slow corner (capaci
 firetail_rge_fast_1p32V_m40C.spef          parasitics at the fast corner (capacitance -12%)
 firetail_rge_func_CORNER.sdc               functional constraints, budgets resolved at CORNER
 firetail_rge_shift_CORNER.sdc              scan shift constraints, budgets resolved at CORNER
+firetail_rge_input_slews_CORNER.sdc        the input slews that the models assume
 =========================================  ==================================================
 
 The constraints need no script of the project's. A plain OpenSTA session reads
@@ -186,7 +190,13 @@ the netlist flat at one corner:
 
 The chip reads the block as a macro from the kit's technology LEF, the block's LEF
 and one of the two timing models. The models are written by OpenSTA's
-write_timing_model, which characterizes without on-chip variation. At the chip,
+write_timing_model. Each is characterized with the slews that `sg13g2_buf_2` gives
+at every input (77 ps at the clock ports at the slow corner) and without output
+loads. Its setup and hold margins are single values that hold for those slews,
+and its clock-to-output arcs take the load from a table. Liberty gives an input one
+capacitance, so the chip's driver sees the five long input nets lumped, and the
+model's slack there differs from flat timing by up to 33 ps. write_timing_model
+characterizes without on-chip variation. At the chip,
 a derate applies to the model's clock-to-output arcs as to any cell, but not to its
 setup and hold margins. With the sign-off's 5% derate, the model therefore reads
 port setup and hold slack up to 0.23 ns better than flat timing at the slow corner
