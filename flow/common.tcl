@@ -122,3 +122,44 @@ proc rebuffer_chains {} {
   }
   return $chained
 }
+
+# weak buffers
+# Repair picks a buffer by the slew and load limits alone. It left sg13g2_buf_1 cells driving
+# 50 to 100 fF, at 0.40 to 0.51 ns each at the slow corner, on the worst path of a build that
+# failed setup on another host. A buffer outside the clock and scan-enable trees therefore
+# takes the smallest size that drives at most per_size fF of the slow corner's load for each
+# unit of its size. None is made smaller, and a buffer set dont_touch stays as it is, as do
+# the port buffers, whose input is the block's pin load in the timing views.
+proc upsize_weak_buffers {per_size} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]
+      || [$inst isDoNotTouch] || [string match clock_tree_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm X] getNet]
+    set input [[$inst findITerm A] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]
+      || [llength [$net getBTerms]] || ($input ne "NULL" && [llength [$input getBTerms]])} {
+      continue
+    }
+    set sta_net [sta::find_net [string map {\\ {}} [$net getName]]]
+    if {$sta_net eq "NULL" || $sta_net eq ""} {
+      error "weak buffers: the timer has no net [$net getName]"
+    }
+    set load [expr {[$sta_net capacitance slow max] * 1e15}]
+    set target $size
+    foreach candidate {1 2 4 8 16} {
+      set target $candidate
+      if {$load <= $candidate * $per_size} {
+        break
+      }
+    }
+    if {$target > $size} {
+      $inst swapMaster [$db findMaster sg13g2_buf_$target]
+      incr count
+    }
+  }
+  return $count
+}

@@ -18,6 +18,9 @@ set_global_routing_layer_adjustment Metal3 0.0
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.0
 
+# setup aim of the repairs (ns above the limit), see the repair below
+set setup_aim 0.1
+
 # global route
 # routing for timing asked the timer for every net in each pass and took eight minutes in
 # place of fifteen seconds, so it is left out
@@ -30,9 +33,14 @@ estimate_parasitics -global_routing
 # memories and the read registers over their limits with 10%. Setup repair covers every
 # violating endpoint, so that global route reads near the final figure. Without buffering it
 # ended 0.5 ns short in a trial.
+# Setup repair aims 0.1 ns above the limit. Global route reads setup 0.13 to 0.22 ns worse
+# than the extracted route (runs r23 and the build of 8f1eaa9 on another host), and the two
+# hosts' detailed routes of one commit differed by 0.15 ns, so a global route that ends near
+# its aim leaves the routed design a margin of that spread for the ECO stage.
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -repair_tns 100
+utl::report "global route: [upsize_weak_buffers 40] weak buffers upsized"
+repair_timing -setup -repair_tns 100 -setup_margin $setup_aim
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
 set_dont_use sg13g2_dlygate*
@@ -54,7 +62,8 @@ repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20 -allow_congestio
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design -slew_margin 30 -cap_margin 30
-repair_timing -setup -repair_tns 100
+utl::report "global route: [upsize_weak_buffers 40] weak buffers upsized after the diodes"
+repair_timing -setup -repair_tns 100 -setup_margin $setup_aim
 unset_dont_use sg13g2_dlygate*
 repair_timing -hold -hold_margin 0.05
 set_dont_use sg13g2_dlygate*
@@ -65,14 +74,22 @@ global_route -end_incremental -critical_nets_percentage 0 \
 # rebuffer chains
 # Setup repair strings buffers into chains on some lane paths, which read up to 0.47 ns short
 # once rerouted, and removing them in a trial took setup from -0.469 to -0.074 ns. A chain
-# removed at once crashed the router, so buffers go one at a time, and since the incremental
-# router then keeps stale routes for the merged nets, the design is routed again.
-global_route -start_incremental
-set chained [rebuffer_chains]
-foreach name $chained {
-  remove_buffers $name
+# removed at once crashed the incremental router, and removed one buffer at a time under it
+# the stage grew to 11 GB and then 36 GB, where it was killed, on the 108th of a build with
+# the 0.1 ns aim. So the chains are removed outside incremental routing, on placement
+# parasitics, and the design is routed again from the start.
+# A name that matches nothing makes remove_buffers strip every buffer, so each name is looked
+# up first.
+set chained {}
+foreach name [rebuffer_chains] {
+  if {[$block findInst $name] ne "NULL"} {
+    lappend chained $name
+  }
 }
-global_route -end_incremental -critical_nets_percentage 0
+if {[llength $chained]} {
+  estimate_parasitics -placement
+  remove_buffers {*}$chained
+}
 utl::report "global route: [llength $chained] chained rebuffers removed"
 if {[llength $chained]} {
   global_route -congestion_iterations 50 -critical_nets_percentage 0 \
@@ -80,6 +97,7 @@ if {[llength $chained]} {
   estimate_parasitics -global_routing
   global_route -start_incremental
   repair_design -slew_margin 30 -cap_margin 30
+  utl::report "global route: [upsize_weak_buffers 40] weak buffers upsized after the chains"
   detailed_placement
   global_route -end_incremental -critical_nets_percentage 0
 }

@@ -519,6 +519,7 @@ buffer_ports
 
 # slew and load keep a tenth in hand for the moves of detailed placement
 repair_design -slew_margin 10 -cap_margin 10
+puts "placement: [upsize_weak_buffers 40] weak buffers upsized"
 
 # only the worst endpoint is driven here, since a pass over every violating endpoint took nine
 # times as long on the full design and ended no better
@@ -530,6 +531,7 @@ puts "placement: [llength $chained] chained rebuffers removed"
 if {[llength $chained]} {
   remove_buffers {*}$chained
   repair_design -slew_margin 10 -cap_margin 10
+  puts "placement: [upsize_weak_buffers 40] weak buffers upsized after the chains"
 }
 detailed_placement
 
