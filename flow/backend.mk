@@ -43,8 +43,17 @@ $(BUILD)/6_groute.odb: $(BUILD)/5_cts.odb $(BUILD)/reports/5_cts_clock.rpt flow/
 $(BUILD)/7_route.odb: $(BUILD)/6_groute.odb flow/droute.tcl $(BACKEND_COMMON)
 	$(call run_backend_stage,7_route,droute)
 
-$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.tcl $(BACKEND_COMMON)
-	$(call run_backend_stage,7_eco,eco)
+# the ECO stage runs rounds of flow/eco.tcl (see flow/eco.sh); ECO_ROUNDS bounds them
+ECO_ROUNDS ?= 3
+
+$(BUILD)/7_eco.odb: $(BUILD)/7_route.odb flow/eco.sh flow/eco.tcl $(BACKEND_COMMON)
+	@mkdir -p $(BUILD)/logs
+	@echo "7_eco: log in $(BUILD)/logs/7_eco.log"
+	@$(BACKEND_ENV) ECO_ROUNDS=$(ECO_ROUNDS) /usr/bin/time -f "7_eco: %e s elapsed, %M kB peak" \
+	  bash flow/eco.sh > $(BUILD)/logs/7_eco.log 2>&1 \
+	  || (tail -n 30 $(BUILD)/logs/7_eco.log; exit 1)
+	@grep -E "^ECO: " $(BUILD)/logs/7_eco.log
+	@tail -n 1 $(BUILD)/logs/7_eco.log
 
 $(BUILD)/8_final.odb $(BUILD)/8_final.def $(BUILD)/8_final.gds &: $(BUILD)/7_eco.odb flow/finish.tcl $(BACKEND_COMMON)
 	$(call run_backend_stage,8_final,finish)

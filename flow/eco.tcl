@@ -1,27 +1,106 @@
-set checkpoint $::env(BUILD)/7_route.odb
+# One round of the ECO stage (flow/eco.sh runs the rounds).
+# ECO_IN names the routed database and its extracted parasitics (ECO_IN.odb, ECO_IN_slow.spef,
+# ECO_IN_fast.spef), ECO_OUT the round's own. The round repairs what its measurement with the
+# input's extracted parasitics finds, routes the changes, extracts them and writes its own
+# measurement to ECO_OUT.result, which decides whether another round follows.
+set checkpoint $::env(ECO_IN).odb
 set ::clock_tree_built 1
 source flow/common.tcl
 set_propagated_clock [all_clocks]
 
+set round $::env(ECO_ROUND)
+set out $::env(ECO_OUT)
+# ECO_TRIAL=forced_repair repeats the repair of the build of 8f1eaa9 that failed sign-off on
+# another host (repair_design on wire load models, with sg13g2_buf_1 allowed and no net
+# held), so that the stage is seen to stop on the state that it leaves
+set trial [expr {[info exists ::env(ECO_TRIAL)] ? $::env(ECO_TRIAL) : ""}]
+if {$trial ni {"" forced_repair}} {
+  error "ECO: unknown trial '$trial'"
+}
+
 # stage settings
+# Buffers that the ECO adds are sg13g2_buf_2 or larger: in the failing build its buf_1
+# cells drove 138 to 391 fF once routed.
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp
-  sg13g2_tiehi sg13g2_tielo sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate*}
+  sg13g2_tiehi sg13g2_tielo sg13g2_fill_* sg13g2_decap_* sg13g2_dlygate* sg13g2_buf_1}
+if {$trial eq "forced_repair"} {
+  unset_dont_use sg13g2_buf_1
+}
 
-# routed parasitics
-read_spef -corner slow $build/7_route_slow.spef
-read_spef -corner fast $build/7_route_fast.spef
+# setup that the repairs aim for above the limit (ns); the round passes at 0
+set setup_aim 0.05
+# hold margin of the hold repair (ns)
+set hold_aim 0.03
+# the library's default fanout limit
+set fanout_limit 8
 
+# parasitics
+# The estimator works from the global route's guides, which the database keeps: nets that the
+# repair changes get global-route parasitics, as at the global route stage, in place of wire
+# load models. The extracted parasitics are then read over the estimates, so that every net
+# that the repair has not touched is timed as routed, and the estimator is told its source
+# again: without that, hold repair stopped with EST-0104 (inconsistent parasitics state) in a
+# trial on run r25's routed database. A guide that misses a pin (EST-0026) is counted, since
+# repair on such a net stops with RSZ-0074; each round has the global router route again every
+# net that it changes (see "rerouted nets"), so that the next round's guides are whole.
+global_route -start_incremental
+if {$trial ne "forced_repair"} {
+  tee -variable estimate_log -quiet {estimate_parasitics -global_routing}
+  utl::report "round $round: [regexp -all {EST-0026} $estimate_log] pins missing from the guides"
+}
+proc read_extracted {prefix} {
+  read_spef -corner slow ${prefix}_slow.spef
+  read_spef -corner fast ${prefix}_fast.spef
+}
+read_extracted $::env(ECO_IN)
+if {$trial ne "forced_repair"} {
+  est::set_parasitics_src global_routing
+  # A cell resized by hand before the resizer's first command stopped that command with
+  # EST-0104 in the same trial, so a hold repair that can find nothing (margin -1 ns) sets
+  # the resizer up first.
+  repair_timing -hold -hold_margin -1
+}
+
+# measurement
 # The timer's fanout counter crashed here (signal 11), so the report's lines are counted.
-# Fanout is left out, since the timer counts antenna diodes as loads and sign-off does not.
-proc violations {} {
+# Fanout is counted from the database without antenna diodes, as sign-off counts it, since
+# the timer counts diodes as loads.
+proc fanout_over {limit with_diodes} {
+  set nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set loads 0
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ($with_diodes
+        || [[[$iterm getInst] getMaster] getName] ne "sg13g2_antennanp")} {
+        incr loads
+      }
+    }
+    if {$loads > $limit} {
+      lappend nets $net
+    }
+  }
+  return $nets
+}
+proc measure {} {
+  global electrical_text fanout_limit
   set slow [sta::find_scene slow]
   set fast [sta::find_scene fast]
-  global electrical
-  tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+  tee -variable electrical_text -quiet {report_check_types -max_slew -max_capacitance -violators}
   return [list [expr {[sta::worst_slack_scene $slow max] * 1e9}] \
     [expr {min([sta::worst_slack_scene $slow min], [sta::worst_slack_scene $fast min]) * 1e9}] \
-    [regexp -all {\(VIOLATED\)} $electrical]]
+    [regexp -all {\(VIOLATED\)} $electrical_text] [llength [fanout_over $fanout_limit 0]]]
+}
+proc setup_now {} {
+  return [expr {[sta::worst_slack_scene [sta::find_scene slow] max] * 1e9}]
 }
 
 # slow clock sinks
@@ -41,12 +120,28 @@ foreach pin [get_pins -hierarchical */CLK] {
   }
 }
 
-lassign [violations] setup hold electrical
-utl::report [format "before: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d clock leaves with slow sinks" \
-  $setup $hold $electrical [dict size $slow_groups]]
-if {$setup >= 0 && $hold >= 0 && $electrical == 0 && [dict size $slow_groups] == 0} {
-  utl::report "nothing to repair"
-  write_db $build/7_eco.odb
+lassign [measure] setup hold electrical fanout
+utl::report [format "round %d, before: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d nets over the fanout limit, %d clock leaves with slow sinks" \
+  $round $setup $hold $electrical $fanout [dict size $slow_groups]]
+proc write_result {setup hold electrical fanout} {
+  global out round
+  set verdict [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $fanout == 0 ? "pass" : "fail"}]
+  set file [open $out.result w]
+  puts $file [format "%s round %d setup %.4f hold %.4f electrical %d fanout %d" $verdict $round $setup $hold $electrical $fanout]
+  close $file
+  utl::report [format "round %d, after: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d nets over the fanout limit: %s" \
+    $round $setup $hold $electrical $fanout $verdict]
+}
+# A round repairs whenever setup or hold is below its aim, though the stage passes at 0, so
+# that the database handed on keeps the aims' margin where a round can give it.
+if {$trial eq "" && $setup >= $setup_aim && $hold >= $hold_aim && $electrical == 0 && $fanout == 0
+  && [dict size $slow_groups] == 0} {
+  utl::report "round $round: nothing to repair"
+  write_db $out.odb
+  foreach corner {slow fast} {
+    file copy -force $::env(ECO_IN)_$corner.spef ${out}_$corner.spef
+  }
+  write_result $setup $hold $electrical $fanout
   exit
 }
 
@@ -72,12 +167,6 @@ set masters [dict create]
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
-
-# incremental routing
-# It begins before the new leaf nets are made, as it does before the repair's buffers,
-# whose nets were always routed. Begun after the leaves, it left one of them without
-# wires in runs r17 and r18.
-global_route -start_incremental
 
 # slow sinks split off
 # Slow sinks of one leaf that lie apart get a buffer each. In run r17 one buffer at the
@@ -112,8 +201,8 @@ dict for {name sinks} $slow_groups {
       incr sum_x $x
       incr sum_y $y
     }
-    set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_$leaf_count]
-    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_$leaf_count]
+    set buffer [odb::dbInst_create $block $leaf_master eco_clock_leaf_${round}_$leaf_count]
+    set leaf_net [odb::dbNet_create $block eco_clock_leaf_net_${round}_$leaf_count]
     $leaf_net setSigType CLOCK
     $buffer setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
     $buffer setPlacementStatus PLACED
@@ -130,58 +219,77 @@ global_connect
 utl::report "$leaf_count clock leaf buffers added for slow sinks"
 
 # nets held
-# The timer counts antenna diodes as loads, so a net over the fanout limit whose slew and load
-# are in bounds is held as it is. Run r10's ECO buffered such nets on the detector's read
-# registers and lost 0.35 ns of setup.
+# A net over the fanout limit only by its antenna diodes, which sign-off does not count, is
+# held as it is. Run r10's ECO buffered such nets on the detector's read registers and lost
+# 0.35 ns of setup, and in the failing build the 13 of them that the held list, then read
+# from the timer's report, had missed got sg13g2_buf_1 cells that read 0.70 and 1.89 ns
+# once routed.
+set held {}
+if {$trial ne "forced_repair"} {
+  set true_over [fanout_over $fanout_limit 0]
+  foreach net [fanout_over $fanout_limit 1] {
+    if {$net ni $true_over} {
+      lappend held $net
+      $net setDoNotTouch 1
+    }
+  }
+}
+utl::report "[llength $held] nets over the fanout limit only by their diodes are held"
+
+# violators
+# the nets of the pins that a report of slew and load limits lists as violated
 proc violating_nets {report} {
   set nets {}
   foreach line [split $report "\n"] {
     if {[regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} {
       set pin [get_pins -quiet $name]
-      if {[llength $pin]} {
-        lappend nets [get_full_name [get_nets -of_objects $pin]]
+      if {![llength $pin]} {
+        error "ECO: no pin $name of the line '$line'"
       }
+      lappend nets [get_full_name [get_nets -of_objects $pin]]
+    } elseif {[regexp {\(VIOLATED\)} $line]} {
+      error "ECO: unparsed line '$line'"
     }
   }
   return [lsort -unique $nets]
 }
-tee -variable fanout_report -quiet {report_check_types -max_fanout -violators}
-set electrical_nets [violating_nets $electrical]
-set held {}
-foreach name [violating_nets $fanout_report] {
-  if {$name ni $electrical_nets} {
-    lappend held $name
+
+# next size of a cell, or "" at the largest
+proc next_size {inst} {
+  if {![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $inst ref_name] -> stem size]} {
+    return ""
   }
-}
-utl::report "[llength $held] nets over the fanout limit only are held"
-if {[llength $held]} {
-  set_dont_touch [get_nets $held]
+  foreach larger {2 4 8 16} {
+    if {$larger > $size && [llength [get_lib_cells -quiet */$stem$larger]]} {
+      return $stem$larger
+    }
+  }
+  return ""
 }
 
-# repair
-# Nets that the ECO makes have no extracted parasitics until it ends, so slew and load are
-# repaired only where a limit is broken. In run r20, with none broken, repair_design split a
+# repair of slew, load and fanout
+# repair_design runs only where a limit is broken. In run r20, with none broken, it split a
 # detector enable net with a buf_1 that read 1.06 ns once routed (setup -0.004 to -0.564 ns).
-if {$electrical > 0} {
+if {$trial eq "forced_repair" || $electrical > 0 || $fanout > 0} {
   repair_design -slew_margin 10 -cap_margin 10
+  if {$trial ne "forced_repair"} {
+    utl::report "[upsize_weak_buffers 40] weak buffers upsized"
+  }
 }
 
 # drivers upsized
 # repair_design left a memory input over its slew limit and buffers over 300 fF in run r12,
 # so the driver of each net still over a limit takes the next size of its cell
-tee -variable electrical -quiet {report_check_types -max_slew -max_capacitance -violators}
+tee -variable electrical_report -quiet {report_check_types -max_slew -max_capacitance -violators}
 set upsized 0
-foreach name [violating_nets $electrical] {
-  foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
-    set inst [get_cells -of_objects $pin]
-    if {![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $inst ref_name] -> stem size]} {
-      continue
-    }
-    foreach larger {2 4 8 16} {
-      if {$larger > $size && [llength [get_lib_cells -quiet */$stem$larger]]} {
-        replace_cell $inst $stem$larger
+if {$trial ne "forced_repair"} {
+  foreach name [violating_nets $electrical_report] {
+    foreach pin [get_pins -quiet -of_objects [get_nets $name] -filter "direction == output"] {
+      set inst [get_cells -of_objects $pin]
+      set larger [next_size $inst]
+      if {$larger ne ""} {
+        replace_cell $inst $larger
         incr upsized
-        break
       }
     }
   }
@@ -200,32 +308,44 @@ foreach path [find_timing_paths -path_delay max -slack_max 0.05 -group_path_coun
   }
   foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $endpoint] -filter "direction == output"] {
     set inst [get_cells -of_objects $pin]
-    if {![regexp {^(sg13g2_\w+_)(\d+)$} [get_property $inst ref_name] -> stem size]} {
-      continue
-    }
-    foreach larger {2 4 8 16} {
-      if {$larger > $size && [llength [get_lib_cells -quiet */$stem$larger]]} {
-        replace_cell $inst $stem$larger
-        incr enables
-        break
-      }
+    set larger [next_size $inst]
+    if {$larger ne ""} {
+      replace_cell $inst $larger
+      incr enables
     }
   }
 }
 utl::report "$enables clock gate enable drivers upsized"
 
-# setup misses of more than 0.6 ns are left to synthesis, since an ECO pass on thousands of
-# paths takes hours and moves far more than a patch should
-if {$setup < 0 && $setup > -0.6} {
-  repair_timing -setup -repair_tns 100
-} elseif {$setup < 0} {
-  utl::report [format "setup: %.3f ns is beyond an ECO and is left as it is" $setup]
+# setup
+# Setup is measured again after the repairs above, since they can cost it: in the failing
+# build the stage decided on setup repair from its first measurement (+0.148 ns), and the
+# repair of slew and fanout then took it to -0.416 ns with no setup repair. Misses of more
+# than 0.6 ns are left to synthesis, since an ECO pass on thousands of paths takes hours and
+# moves far more than a patch should; the round then fails.
+proc repair_setup {label} {
+  global setup_aim trial
+  if {$trial eq "forced_repair"} {
+    return
+  }
+  set setup [setup_now]
+  utl::report [format "%s: setup %.3f ns" $label $setup]
+  if {$setup < $setup_aim && $setup > -0.6} {
+    repair_timing -setup -repair_tns 100 -setup_margin $setup_aim
+    utl::report [format "%s, after setup repair: setup %.3f ns" $label [setup_now]]
+  } elseif {$setup < $setup_aim} {
+    utl::report [format "setup: %.3f ns is beyond an ECO and is left as it is" $setup]
+  }
 }
+repair_setup "after the repair of limits"
+
+# hold
 unset_dont_use sg13g2_dlygate*
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin $hold_aim
 set_dont_use sg13g2_dlygate*
-if {[llength $held]} {
-  unset_dont_touch [get_nets $held]
+repair_setup "after hold repair"
+foreach net $held {
+  $net setDoNotTouch 0
 }
 
 # legal placement
@@ -245,7 +365,10 @@ foreach inst $locked {
 }
 
 # rerouted nets
-# a net whose pins changed, moved or were resized loses its wires and is routed again
+# A net whose pins changed, moved or were resized loses its wires and is routed again. The
+# global router follows new connections but not a resized or moved cell, whose old guides
+# then missed the new pins in the next round, so each such net's first pin is connected
+# again, which has the router route the net afresh.
 set rerouted 0
 dict for {name pins} [connections] {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
@@ -253,23 +376,28 @@ dict for {name pins} [connections] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    set first [lindex [$net getITerms] 0]
+    if {$first ne ""} {
+      $first disconnect
+      $first connect $net
+    }
     incr rerouted
   }
 }
 utl::report "$rerouted nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+detailed_route -output_drc $reports/7_eco_r${round}_drc.rpt -verbose 1
 
 # antennas
-set round 0
-while {[check_antennas -report_file $reports/7_eco_antenna.rpt] && $round < 5} {
-  incr round
+set antenna_rounds 0
+while {[check_antennas -report_file $reports/7_eco_r${round}_antenna.rpt] && $antenna_rounds < 5} {
+  incr antenna_rounds
   repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
   global_connect
-  detailed_route -output_drc $reports/7_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $reports/7_eco_r${round}_drc.rpt -verbose 1
 }
 global_connect
-utl::report "detailed route: [drt::detailed_route_num_drvs] violations, $round antenna rounds"
+utl::report "detailed route: [drt::detailed_route_num_drvs] violations, $antenna_rounds antenna rounds"
 
 # unrouted nets
 # In run r17 the router reported no violation and left an ECO clock leaf without wires,
@@ -284,19 +412,24 @@ foreach net [$block getNets] {
 if {[llength $unrouted]} {
   error "detailed route: [llength $unrouted] nets without wires: [lrange $unrouted 0 9]"
 }
-if {[check_antennas -report_file $reports/7_eco_antenna.rpt]} {
-  utl::warn FLW 1 "antenna violations remain after $round rounds, see $reports/7_eco_antenna.rpt"
+if {[check_antennas -report_file $reports/7_eco_r${round}_antenna.rpt]} {
+  utl::warn FLW 1 "antenna violations remain after $antenna_rounds rounds, see $reports/7_eco_r${round}_antenna.rpt"
 }
 
-write_db $build/7_eco.odb
+write_db $out.odb
 
 # result
+# extraction drops the router's patches from the database, so it follows the write
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 adjust_rc -cc_factor 1.12 -gndc_factor 1.12
-write_spef $build/7_eco_slow.spef
+write_spef ${out}_slow.spef
 adjust_rc -cc_factor 0.88 -gndc_factor 0.88
-write_spef $build/7_eco_fast.spef
-read_spef -corner slow $build/7_eco_slow.spef
-read_spef -corner fast $build/7_eco_fast.spef
-lassign [violations] setup hold electrical
-utl::report [format "after: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations" $setup $hold $electrical]
+write_spef ${out}_fast.spef
+read_extracted $out
+lassign [measure] setup hold electrical fanout
+puts $electrical_text
+report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
+foreach net [fanout_over $fanout_limit 0] {
+  utl::report "over the fanout limit: [$net getName]"
+}
+write_result $setup $hold $electrical $fanout
