@@ -62,7 +62,16 @@ if [ "$built" -eq 0 ]; then
   # The release bars apply, so an item left on the pending list fails the run, and the main
   # figures must lie within 2% of the committed runs/signoff.csv. Sign-off writes that file
   # only in a run of its own (make record).
-  step signoff signoff run "$config" --release
+  # SIGNOFF_RELEASE=0 runs it without the release bars, for a second layout of a released
+  # commit, whose figures the record check would hold to the release run's. SIGNOFF_LOCK
+  # names a lock file that sign-off runs of several clones on one machine share, so that
+  # only one runs at a time: three at once ran out of 48 GB in runs r12 to r14. The step's
+  # time then includes the wait.
+  bars=(--release)
+  [ "${SIGNOFF_RELEASE:-1}" = 0 ] && bars=()
+  lock=()
+  [ -n "${SIGNOFF_LOCK:-}" ] && lock=(flock "$SIGNOFF_LOCK")
+  step signoff "${lock[@]}" signoff run "$config" "${bars[@]}"
   result=$(tail -n 1 "$logs/signoff.log")
   case $result in
     "SIGNOFF PASS" | "SIGNOFF PASS "*) verdict signoff PASS "$result" ;;
