@@ -41,13 +41,32 @@ set fanout_limit 8
 # load models. The extracted parasitics are then read over the estimates, so that every net
 # that the repair has not touched is timed as routed, and the estimator is told its source
 # again: without that, hold repair stopped with EST-0104 (inconsistent parasitics state) in a
-# trial on run r25's routed database. A guide that misses a pin (EST-0026) is counted, since
-# repair on such a net stops with RSZ-0074; each round has the global router route again every
-# net that it changes (see "rerouted nets"), so that the next round's guides are whole.
+# trial on run r25's routed database.
+# The guides do not follow every change of an earlier round: after a first round that resized
+# a gate by hand, the next round's guides missed three of its pins (EST-0026), and repair_design
+# stopped with RSZ-0074 on one of their nets ("found route to 4 pins, expected 6"). A net whose
+# guide misses a pin is therefore held from the resizer, and a slew or load violation on it is
+# left to the upsizing of its driver below.
 global_route -start_incremental
+set stale {}
 if {$trial ne "forced_repair"} {
   tee -variable estimate_log -quiet {estimate_parasitics -global_routing}
-  utl::report "round $round: [regexp -all {EST-0026} $estimate_log] pins missing from the guides"
+  foreach {match name} [regexp -all -inline {EST-0026\] Missing route to pin \S+ in net (\S+)\.} $estimate_log] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ {}} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "ECO: no net $name of the estimator's warning"
+    }
+    if {$net ni $stale} {
+      lappend stale $net
+    }
+  }
+  if {[regexp -all {EST-0026} $estimate_log] && ![llength $stale]} {
+    error "ECO: unparsed missing-route warnings of the estimator"
+  }
+  utl::report "round $round: [llength $stale] nets whose guides miss a pin"
 }
 proc read_extracted {prefix} {
   read_spef -corner slow ${prefix}_slow.spef
@@ -235,6 +254,12 @@ if {$trial ne "forced_repair"} {
   }
 }
 utl::report "[llength $held] nets over the fanout limit only by their diodes are held"
+foreach net $stale {
+  if {![$net isDoNotTouch]} {
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+}
 
 # violators
 # the nets of the pins that a report of slew and load limits lists as violated
