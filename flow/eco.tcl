@@ -295,10 +295,36 @@ proc next_size {inst} {
 # repair of slew, load and fanout
 # repair_design runs only where a limit is broken. In run r20, with none broken, it split a
 # detector enable net with a buf_1 that read 1.06 ns once routed (setup -0.004 to -0.564 ns).
+# The buffers that it adds then take the size that the stages before apply to every buffer
+# (at most 40 fF per unit of size, flow/common.tcl); applied to all buffers of run r25's
+# database, which predates that rule, it resized 3,305 and sent 5,173 nets to be routed again.
 if {$trial eq "forced_repair" || $electrical > 0 || $fanout > 0} {
   repair_design -slew_margin 10 -cap_margin 10
   if {$trial ne "forced_repair"} {
-    utl::report "[upsize_weak_buffers 40] weak buffers upsized"
+    set weak 0
+    foreach inst [$block getInsts] {
+      if {[dict exists $masters [$inst getName]]
+        || ![regexp {^sg13g2_buf_(\d+)$} [[$inst getMaster] getName] -> size]} {
+        continue
+      }
+      set net [[$inst findITerm X] getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      set load [expr {[[sta::find_net [string map {\\ {}} [$net getName]]] capacitance slow max] * 1e15}]
+      set target $size
+      foreach candidate {1 2 4 8 16} {
+        set target $candidate
+        if {$load <= $candidate * 40} {
+          break
+        }
+      }
+      if {$target > $size} {
+        replace_cell [get_cells [string map {\\ {}} [$inst getName]]] sg13g2_buf_$target
+        incr weak
+      }
+    }
+    utl::report "$weak buffers added by the repair take a size for their load"
   }
 }
 
