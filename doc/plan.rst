@@ -470,3 +470,55 @@ set by the TopMetal1 straps and the chip's connection to them. Static IR drop mu
 stay within 3% (36 mV) on each rail. Sign-off measured 98.3 mW with the workload's activity
 and a worst static drop of 2.15 mV (0.18%) on VDD in run r15, with ideal supplies
 on the TopMetal1 pins.
+
+Timing closure
+--------------
+
+Each stage of the flow repairs towards its own aim, and the aims are set by how
+far the next stage's figure moves from this one's. Setup is at the slow corner
+and hold at both corners.
+
+============================  ========================================================
+stage                         aim and margin
+============================  ========================================================
+placement                     slew and load 10% inside their limits; setup repair of
+                              the worst endpoint only; no repair buffer drives more
+                              than 40 fF per unit of its size
+clock tree                    slew and load 10% inside; setup repair of the worst
+                              endpoint; hold 0.05 ns above the limit
+global route                  slew and load 30% inside; setup repair of every
+                              endpoint below 0.1 ns; hold 0.05 ns; the 40 fF rule
+                              after each repair of slew and load; detailed routing
+                              starts only at setup and hold of -0.5 ns or better
+ECO (after detailed route)    setup aim 0.05 ns and hold 0.03 ns above the limits;
+                              the stage passes on a database only at setup and hold
+                              of 0 or better, with no slew, load or fanout violation,
+                              all measured with extracted parasitics, in at most
+                              three rounds, and otherwise stops
+============================  ========================================================
+
+The reasons:
+
+- Global route reads setup 0.13 to 0.22 ns worse than the extracted detailed
+  route (run r23, and the build of release 1.0's commit on another host), and the
+  two hosts' detailed routes of one commit differed by 0.15 ns. A global route
+  that ends near its 0.1 ns aim therefore leaves the routed design about that
+  spread in hand, so that a layout from another host or thread count still
+  reaches the ECO stage with little to repair.
+- The 40 fF rule: repair chooses buffers by slew and load limits alone, and left
+  `sg13g2_buf_1` cells driving 50 to 100 fF (0.40 to 0.51 ns each at the slow
+  corner) on the worst path of that failing build.
+- The ECO stage runs in rounds, each a session of its own on the routed
+  database and extracted parasitics of the round before. A round repairs only
+  where a figure is below its aim or a limit is broken, with the extracted
+  parasitics of every net that it does not touch and global-route parasitics for
+  the nets that it changes. It measures setup again after each repair and
+  repairs setup when a repair has cost it, routes and extracts its changes, and
+  measures the routed result with extracted parasitics. The stage passes the
+  first round's database that measures setup and hold of 0 or better with no
+  slew, load or fanout violation, and stops with an error after three rounds that
+  do not. In the failing build a repair on
+  wire load models added `sg13g2_buf_1` cells that drove up to 391 fF once
+  routed, and the stage handed on setup of -0.416 ns. The ECO adds no
+  `sg13g2_buf_1` cell.
+- Hold keeps 0.03 to 0.05 ns in the flow; sign-off found 0.032 to 0.036 ns.
