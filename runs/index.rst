@@ -60,6 +60,19 @@ r24   12a203b     6          route     -0.004   n/a       +0.024  n/a       0   
 r25   260efae     6          groute    -0.133   -1.0      +0.052  none      n/a  2.06   r24-r25-release.rst
 r25   260efae     6          route     -0.004   n/a       +0.024  n/a       0    n/a    r24-r25-release.rst
 r25   260efae     6          final     +0.064   0         +0.036  n/a       0    2.07   r24-r25-release.rst
+r26   a67b2e7     6          place     +0.004   0.000     -0.46   none      n/a  1.85   r26-r29-release-1.0.1.rst
+r26   a67b2e7     6          cts       -0.179   -0.3      +0.050  n/a       n/a  n/a    r26-r29-release-1.0.1.rst
+r26   a67b2e7     6          groute    -0.057   -0.1      +0.042  none      n/a  2.08   r26-r29-release-1.0.1.rst
+r26   a67b2e7     6          route     +0.156   n/a       +0.009  n/a       0    n/a    r26-r29-release-1.0.1.rst
+r26   a67b2e7     6          final     +0.155   0         +0.033  n/a       0    2.08   r26-r29-release-1.0.1.rst
+r27   a67b2e7*    6          groute    -0.050   -0.2      +0.050  none      n/a  2.08   r26-r29-release-1.0.1.rst
+r27   a67b2e7*    6          route     +0.253   n/a       +0.008  n/a       0    n/a    r26-r29-release-1.0.1.rst
+r28   9e8eb34     6          place     -0.144   -0.404    -0.46   none      n/a  1.85   r26-r29-release-1.0.1.rst
+r28   9e8eb34     6          cts       -0.090   -0.1      +0.052  n/a       n/a  n/a    r26-r29-release-1.0.1.rst
+r28   9e8eb34     6          groute    -0.050   -0.2      +0.050  none      n/a  2.08   r26-r29-release-1.0.1.rst
+r28   9e8eb34     6          route     +0.253   n/a       +0.008  n/a       0    n/a    r26-r29-release-1.0.1.rst
+r28   9e8eb34     6          final     +0.248   0         +0.032  n/a       0    2.08   r26-r29-release-1.0.1.rst
+r29   a67b2e7     6          route     +0.253   n/a       +0.008  n/a       0    n/a    r26-r29-release-1.0.1.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and
@@ -69,6 +82,12 @@ final GDS. Runs r10 and r11 give global-route setup after repair where a repair 
 Runs r24 and r25 rebuilt r23's placed, clock-tree, global-route, routed and final
 databases with the same checksums, so their flow figures are r23's. Sign-off did
 not run in r24, so it has no final row.
+
+r27 (a67b2e7*) ran the scripts of a67b2e7 with an earlier chain removal at
+global route and earlier ECO scripts, at 4 threads. r29 rebuilt r28's databases to
+the same checksums at 4 threads, so only its routed row is given. r26's and r28's
+placement figures include the 40 fF buffer rule; their cell areas come from
+sign-off (final) and from the stage reports less the macros (place, groute).
 
 Synthesis slack is the timing estimate of flow/synth_timing.tcl, with ideal clocks
 and no wires. Placement hold is with ideal clocks, before the clock tree.

@@ -9,54 +9,130 @@ an estimator refines each peak with a CORDIC phase step and a Goldschmidt
 interpolation. The block is `firetail_rge`, hardened flat on IHP SG13G2 at
 143 MHz with six SRAM macros in an L-shaped outline.
 
-![release layout](runs/r25-final.png)
+![release layout](runs/r28-final.png)
 
 ## Targets and measured results
 
-Figures are from run r25, the release run: `make signoff` on a fresh clone of
-260efae with the Makefile's defaults, sign-off with the release bars and nothing
-beside it. Sign-off's figures are with extracted parasitics, 5% OCV and the clock
-tree propagated. r25 rebuilt the final database of the closing run r23 to the last
-digit, so its figures are r23's.
+Figures are from run r28, the release run of 1.0.1: `make signoff` on a fresh
+clone of 9e8eb34 with the Makefile's defaults and sign-off with the release bars.
+Sign-off's figures are with extracted parasitics, 5% OCV and the clock tree
+propagated. Rows that r28 did not measure name their own run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.064 ns (met); -0.004 ns after detailed route, -0.133 ns at global route | r25, 260efae |
-| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.036 ns (met) | r25, 260efae |
-| register clock | 20.0 ns, 0.6 ns uncertainty | met | r25, 260efae |
-| scan shift mode | 40 ns, both corners | met | r25, 260efae |
-| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r25, 260efae |
-| core-domain skew | 0.6 ns | 0.326 ns slow, 0.196 ns fast on the final database (met; 0.246 ns after the tree) | r25, 260efae |
-| insertion delay | 2.7 ns | 2.372 ns slow, 1.075 ns fast on the final database (met; 2.366 ns after the tree) | r25, 260efae |
-| clock slew | 150 ps at registers | met (67 ps at the slow corner, project's clock report) | r25, 260efae |
-| slew, capacitance, fanout | Liberty limits | met at all three corners; worst memory input 0.418 ns slow and 0.164 ns fast against 0.595 and 0.38 ns (flow report) | r25, 260efae |
-| static IR drop | 3% per rail | 0.10% (1.23 mV) on VDD, 0.11% (1.31 mV) on VSS, ideal supplies on the TopMetal1 pins | r25, 260efae |
-| power | reported | 104.5 mW at the typical corner with the workload's activity; 85.4 mW slow and 128.3 mW fast (make reports) | r25, 260efae; reports on r25's database, 708eb1a |
-| DRC | clean, no waiver | clean (memories as black boxes, density not checked) | r25, 260efae |
-| LVS, routing, parasitics | clean, every net routed | clean | r25, 260efae |
-| antenna | clean | clean | r25, 260efae |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r25, 260efae |
-| outline | L, 53% starting utilization, frozen; die area 5,963,000 to 5,963,200 um2 | 5,963,105 um2; 53.16% at floorplan, 55.06% placed | r25, 260efae |
-| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r25, 260efae |
-| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r25, 260efae |
+| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.248 ns (met); +0.253 ns after detailed route, -0.050 ns at global route | r28, 9e8eb34 |
+| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.032 ns (met) | r28, 9e8eb34 |
+| register clock | 20.0 ns, 0.6 ns uncertainty | met | r28, 9e8eb34 |
+| scan shift mode | 40 ns, both corners | met | r28, 9e8eb34 |
+| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r28, 9e8eb34 |
+| core-domain skew | 0.6 ns | 0.337 ns slow, 0.198 ns fast on the final database (met; 0.246 ns after the tree) | r28, 9e8eb34 |
+| insertion delay | 2.7 ns | 2.394 ns slow, 1.081 ns fast on the final database (met; 2.366 ns after the tree) | r28, 9e8eb34 |
+| clock slew | 150 ps at registers | met (72 ps at the slow corner, project's clock report; 48.9 ps at typical, sign-off) | r28, 9e8eb34 |
+| slew, capacitance, fanout | Liberty limits | met at all three corners; worst memory input 0.406 ns slow and 0.159 ns fast against 0.595 and 0.38 ns (flow report); worst fanout 7 of 8 | r28, 9e8eb34 |
+| static IR drop | 3% per rail | 0.105% (1.26 mV) on VDD, 0.107% (1.28 mV) on VSS, ideal supplies on the TopMetal1 pins | r28, 9e8eb34 |
+| power | reported | 104.85 mW at the typical corner with the workload's activity; 85.7 mW slow and 128.7 mW fast (make reports) | r28, 9e8eb34 |
+| DRC | clean, no waiver | clean (memories as black boxes, density not checked) | r28, 9e8eb34 |
+| LVS, routing, parasitics | clean, every net routed | clean | r28, 9e8eb34 |
+| antenna | clean | clean | r28, 9e8eb34 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r28, 9e8eb34 |
+| outline | L, 53% starting utilization, frozen; die area 5,963,000 to 5,963,200 um2 | 5,963,105 um2; 53.16% at floorplan (r25), 55.41% placed | r28, 9e8eb34 |
+| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r28, 9e8eb34 |
+| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r28, 9e8eb34 |
 | synthesized cells | about 31,000 in the requirements; sign-off's planned size 62,000, at most 93,000 | 83,833 at LANE_HYPS 6, the lowest legal value; the eight lanes alone are 32,410 cells and the power unit 20,843 (flow/report_units.py, r23), so no legal value comes near 31,000 | r25, 260efae |
 | tie cells | known area cost | 14,360 (0.10 mm2), one for each flop without a reset and one for up to eight constant memory pins | r25, 260efae |
-| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage and mutants pass | r25, 260efae |
-| scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact on the final netlist | r25, 260efae |
-| four-state check | no control output unknown after reset | RTL and synthesized netlist clean (met) | r25, 260efae |
-| hand-off views | read back as the chip reads them | constraints within 1 ps of sign-off's in both modes; the timing model within 10 ps of flat timing without derate (40 ps on five long input nets); every via and both memories in the stream | r25, 260efae |
+| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage and mutants pass | r28, 9e8eb34 |
+| scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact on the final netlist | r28, 9e8eb34 |
+| four-state check | no control output unknown after reset | RTL and synthesized netlist clean (met) | r28, 9e8eb34 |
+| hand-off views | read back as the chip reads them | read-back passed: constraints against sign-off's in both modes, the timing models against flat timing, every via and both memories in the stream | r28, 9e8eb34 |
 | register reset in a write (design review S3) | old or new value, never a mix | 38 of 38 phases passed with slow-corner delays on the register port's cells (make reset-phase) | r25's database, 708eb1a |
 
 The block is flat, so flat timing across a hierarchy does not arise.
 `signoff/pending` holds no row. The run records are in `runs/`. The sign-off runs
 of r12, r13 and r14 were stopped by the out-of-memory killer, because three ran at
-once. Runs r15 to r25 each ran their sign-off with no other beside it.
+once. Runs r15 to r25 each ran their sign-off with no other beside it; r28's and
+r29 ran side by side, and their sign-offs overlapped.
+
+## Release 1.0.1
+
+Release 1.0.1 is commit 9e8eb34 (tag v1.0.1). It fixes the ECO stage and adds
+margin ahead of it; the RTL, outline, constraints and views are as in 1.0. Its
+release run is r28, `make signoff` on a fresh clone of 9e8eb34 with the Makefile's
+defaults: SIGNOFF PASS with the release bars (31 checks, the record 18 of 18) and
+every own check passing, overall PASS in 117 min. Before it, `make record` ran
+sign-off on run r26's build (SIGNOFF PASS) and rewrote runs/signoff.csv.
+
+Two layouts were shown, since another host was not at hand:
+
+- r28's, from the fresh clone.
+- r26's, from the same scripts in the working checkout, which differs from r28's
+  from the second iteration of initial placement on (cause not traced; see the
+  run record). Its sign-off is `make record`'s run, without the release bars:
+  SIGNOFF PASS, setup +0.155 ns, hold +0.033 ns, 106.65 mW. The project's own
+  checks ran on its final database afterwards: views, scan shift, four-state check, floorplan check, clock report (skew 0.313 ns, insertion 2.326 ns at the slow corner) and the views' read-back passed; the reports were still running at this commit.
+- r29, `make signoff` at THREADS=4 with sign-off without the release bars, on a
+  fresh clone of a67b2e7 (only the record and documents change from a67b2e7 to
+  9e8eb34), was meant as the second layout. It rebuilt r28's databases to the
+  same checksums, so the thread count does not change this flow's layout. Its
+  result: its build passed in 7,783 s and its sign-off was still running at this commit.
+
+Run record "Release 1.0.1: runs r26 to r29" gives the stage figures of r23, the
+failing build, r26, r28 and r29 side by side.
+
+Closed in 1.0.1:
+
+- The ECO stage repairs with extracted parasitics for the nets it leaves and
+  global-route parasitics for those it changes (no wire load models), measures
+  setup again after each repair and repairs it, adds no `sg13g2_buf_1`, and
+  hands a database on only when its own measurement with extracted parasitics
+  has setup and hold of 0 or better and no slew, load or fanout violation. After
+  three failing rounds it stops with an error. It was seen to stop on the failing
+  build's repair, forced on r25's routed database (setup -0.583 ns, 11
+  violations), and one ordinary round from that state passed (+0.059 ns, no
+  violation).
+- Margin ahead of the ECO: repair buffers drive at most 40 fF per unit of size,
+  and global-route setup repair aims 0.1 ns above the limit (specification,
+  "Timing closure"). Detailed route read setup +0.253 ns in r28 and +0.156 ns in
+  r26, against -0.004 ns in r23 and +0.148 ns on the failing host; the final
+  setup is +0.248 and +0.155 ns.
+- `make record` has run for this release.
+
+Open:
+
+- Placement is not repeatable: r26 and r28 had equal inputs and differ from the
+  second iteration of initial placement on. The cause was not traced, and the
+  flow's layout can therefore differ between checkouts and hosts; the fixes
+  above are for closing whatever layout comes.
+- No run on another host; THREADS=4 gave the same layout as 8 threads.
+- Global route still ends 0.05 ns short of 0, short of its 0.1 ns aim: setup
+  repair stops near +0.03 ns and the removal of chained rebuffers (74 in r28,
+  137 in r26) takes the rest.
+- Hold keeps +0.032 ns at sign-off, the tightest margin.
+- The ECO's guides do not follow a cell resized by hand in an earlier round; such
+  nets are held from the resizer (seen only in the forced trial).
+- The integration notes quote r23's figures; 1.0.1's power, clock and slack
+  figures are in the table above and the run record.
+- Power rose from 104.5 to 104.85 mW (r28) and 106.65 mW (r26) with the larger
+  buffers.
+- The items open in release 1.0 below stay open, except that `make record` has
+  now run, and that no pin in r28 comes within 47 fF of its load limit at the
+  slow corner (the closest is a memory output at 16.4 of 64 fF), against 293.8
+  of 300 fF in r25.
 
 ## Release 1.0
 
-Release 1.0 is commit fc58e01. The block is signed off: run r25, `make signoff`
-on a fresh clone of 260efae, gave SIGNOFF PASS with the release bars, which fail on
-any open item and hold the main figures within 2% of the committed record. The
+Release 1.0 is commit fc58e01. Its sign-off held for the build of run r25 only:
+`make signoff` on a fresh clone of 260efae gave SIGNOFF PASS with the release bars,
+which fail on any open item and hold the main figures within 2% of the committed
+record. A clean `make signoff` of 8f1eaa9 (the same build) on another machine of
+the same kind, with the Makefile's defaults and nothing beside it, gave **SIGNOFF
+FAIL**: 27 checks passed, and slack, electrical and record failed. Setup was
+-0.337 ns at the slow corner (31 of 33,270 endpoints, -5.63 ns in all), an
+`sg13g2_buf_1` that the ECO stage had added drove 391 fF against 300 fF, and power
+read 106.2 mW against the recorded 104.5. The project's own checks passed there.
+That host gave another layout from placement on, and the ECO stage, repairing on
+wire load models and deciding on setup repair from its first measurement, turned
++0.148 ns after detailed route into -0.416 ns and handed it on. Release 1.0.1
+below fixes the stage. The
 commits from 260efae to fc58e01 add `make reports`, the reset phase check, the
 integration notes and the wrapper's reports step. They change no rule or script
 of the build up to the final database, and no file that sign-off reads. Their one
@@ -141,8 +217,8 @@ unknown (Verification, "Own checks").
 
 The project needs the installed `signoff` command (its verdict is the sign-off),
 Yosys with read_slang, OpenROAD and OpenSTA (`sta`), Verilator, Icarus Verilog,
-KLayout with its Python module, the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`, and
-Python 3 with pytest.
+KLayout with its Python module, the IHP SG13G2 kit at `$PDK_ROOT/ihp-sg13g2`,
+Python 3 with pytest, and flock (util-linux) where SIGNOFF_LOCK is set.
 
 ## Use
 
@@ -160,4 +236,9 @@ report, the views' read-back and the reports. `make record` rewrites
 runs/signoff.csv in a sign-off run of its own. Detailed routing starts only when
 global route reads no worse than ROUTE_SLACK_LIMIT (-0.5 ns by default), and
 release runs use the default. The sign-off wants a machine of its own: three at
-once ran out of 48 GB of memory in runs r12 to r14.
+once ran out of 48 GB of memory in runs r12 to r14. SIGNOFF_LOCK=FILE makes
+clones on one machine take turns at sign-off (flock), and SIGNOFF_RELEASE=0 runs
+it without the release bars, for a second layout of a released commit. The ECO
+stage (flow/eco.sh) runs at most ECO_ROUNDS rounds (3) and stops the build when
+none passes; ECO_TRIAL=forced_repair repeats, in its first round, the repair
+that failed release 1.0 on another host.
