@@ -504,7 +504,9 @@ The reasons:
   two hosts' detailed routes of one commit differed by 0.15 ns. A global route
   that ends near its 0.1 ns aim therefore leaves the routed design about that
   spread in hand, so that a layout from another host or thread count still
-  reaches the ECO stage with little to repair.
+  reaches the ECO stage with little to repair. In runs r26 and r28 global route
+  ended at -0.057 and -0.050 ns, short of the aim, and detailed route read
+  +0.156 and +0.253 ns.
 - The 40 fF rule: repair chooses buffers by slew and load limits alone, and left
   `sg13g2_buf_1` cells driving 50 to 100 fF (0.40 to 0.51 ns each at the slow
   corner) on the worst path of that failing build.

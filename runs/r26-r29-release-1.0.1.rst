@@ -38,8 +38,9 @@ read setup -0.416 ns and one violation, and passed the database on.
 
 The stage held nets that were over the fanout limit only by their antenna diodes,
 but read them from the timer's report. On r25's routed database that report
-listed 64 such nets, of which the stage's parser matched 48; the rest were open
-to the fanout repair.
+listed 64 driver pins over the limit and the stage held 48 nets (its log); the
+other nets were open to the fanout repair. Why the parser missed them was not
+traced, since the new stage counts from the database.
 
 The worst path also held `sg13g2_buf_1` cells from placement's repair driving 8
 loads and up to 100 fF (`place36437`, `place31649`, `place31648`, 0.40 to 0.51 ns
@@ -98,8 +99,9 @@ The ECO stage's stop
 
 ECO_TRIAL=forced_repair repeats the failing build's repair in the first round:
 no estimated parasitics, `sg13g2_buf_1` allowed, no net held, `repair_design`
-forced and no setup repair. On r25's routed database, with ECO_ROUNDS=1 and the
-flow of a67b2e7's ECO scripts (run in /var/cache, not a build of its own)::
+forced and no setup repair. On a copy of r25's routed database and its extracted
+parasitics, with ECO_ROUNDS=1 and the ECO scripts as they stood before 5646aae
+(the later commits change nothing that a forced round runs)::
 
    round 1, before: setup -0.004 ns, hold 0.024 ns, 0 slew and capacitance violations, ...
    [WARNING EST-0027] no estimated parasitics. Using wire load models.
@@ -113,7 +115,7 @@ flow of a67b2e7's ECO scripts (run in /var/cache, not a build of its own)::
 The stage exited 1 and wrote no 7_eco.odb, so make stops before the finish.
 
 The forced round's database was then given to the stage as its routed input, for
-one ordinary round with the same scripts (the second round of a run with
+one ordinary round with the scripts of a67b2e7 (the second round of a run with
 ECO_ROUNDS=2, by itself). Its guides missed three pins of the gate that the forced
 round had resized, so their three nets were held from the resizer. The round
 found 1 slew and 1 capacitance violation, inserted 1 buffer and resized 1 cell,
@@ -130,9 +132,10 @@ one antenna round::
 A first attempt at that round, before such nets were held, stopped with RSZ-0074
 ("found route to 4 pins, expected 6"), which led to the hold.
 
-The same stage on r25's routed database without the trial reproduced r25's ECO:
-setup -0.004 to +0.064 ns and hold +0.024 to +0.036 ns in one round, as the ECO of
-8f1eaa9 had.
+A first draft of the new stage (before the hold aim and the later fixes) on r25's
+routed database without the trial reproduced r25's ECO: setup -0.004 to +0.064 ns
+and hold +0.024 to +0.036 ns in one round, as the ECO of 8f1eaa9 had. The final
+scripts were not run on that database.
 
 Runs
 ----
