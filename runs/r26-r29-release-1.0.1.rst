@@ -175,11 +175,11 @@ detailed route      -0.004        +0.148          +0.156        +0.253        +0
   hold              +0.024        -0.015          +0.009        +0.008        +0.008
 ECO                 +0.064        -0.416          +0.155        +0.253        +0.253
   hold              +0.036        +0.032          +0.033        +0.032        +0.032
-sign-off setup      +0.064        -0.337          +0.155        +0.248        running
-sign-off hold       +0.036        +0.032          +0.033        +0.032        running
-power (mW)          104.5         106.2           106.65        104.85        running
+sign-off setup      +0.064        -0.337          +0.155        +0.248        +0.248
+sign-off hold       +0.036        +0.032          +0.033        +0.032        +0.032
+power (mW)          104.5         106.2           106.65        104.85        104.85
 cell area (mm2)     2.066         2.070           2.085         2.082         2.082
-verdict             PASS          FAIL            PASS          PASS          running
+verdict             PASS          FAIL            PASS          PASS          FAIL, record
 ==================  ============  ==============  ============  ============  ============
 
 The failing build's detailed-route hold is the ECO's first measurement of it.
@@ -201,7 +201,7 @@ databases are equal by checksum (4_place bb4af6c, 7_route 6f59573, 7_eco 64fbd63
 not a second layout but a repeat of r28 at another thread count. The second
 layout is r26's, which differs from placement on (next section), with the full
 sign-off of `make record` and the project's own checks run on its final database
-afterwards (views, scan shift, four-state check, floorplan check, clock report and the views' read-back passed; the reports were still running when this was written).
+afterwards (views, scan shift, four-state check, floorplan check, clock report, the views' read-back and the reports all passed, at a67b2e7's scripts).
 
 r28, the release run
 --------------------
@@ -235,19 +235,23 @@ r29, the same commit at 4 threads
 ---------------------------------
 
 `SIGNOFF_RELEASE=0 SIGNOFF_LOCK=... THREADS=4 make signoff` on a fresh clone of
-a67b2e7. Its build passed in 7,783 s with databases equal to r28's by checksum;
-its sign-off was still running when this was written.
+a67b2e7, its build beside r28's::
 
-Placement is not repeatable between these runs
-----------------------------------------------
+   checkout       PASS      0 s  commit a67b2e7
+   build          PASS   7783 s  synthesis to GDS and views
+   signoff        FAIL   3409 s  SIGNOFF FAIL firetail_rge (not signed off): 30 passed; failed: record; ...
+           fail setup_slack_ns: 0.24825, recorded as 0.063724 (within 0.14)
+   scan_shift     PASS     72 s  every chain shifts intact
+   xcheck         PASS    107 s  no unknown output after reset, RTL and netlist
+   floorplan      PASS      6 s  check_floorplan: all passed
+   clock_report   PASS     73 s  skew and insertion delay within limits
+   views_check    PASS    129 s  Read-back: PASS., layout stream matches the database
 
-r26 and r28 ran the same scripts at 8 threads on the same synthesized netlist and
-the same floorplan and grid (2_floorplan.odb and 3_pdn.odb equal by checksum), and
-their placements differ. Their logs agree up to the second iteration of initial
-placement, where the conjugate-gradient residual is the same (0.00070428) and the
-wire length is not (4,546,136,857 in r26 against 4,524,126,085). r25, r27, r28
-and r29 all have the second figure, r29 and r27 at 4 threads, so the thread count
-is not the cause. The cause was not traced; a parallel sum in the solver whose
-order depends on scheduling would give this. So "the flow repeats to the last
-digit at 8 threads", true of r23 to r25, does not hold in general, and the layouts
-below are three: r26's, r28's and r29's.
+Its databases equal r28's by checksum, and so do its sign-off figures. The record
+check failed because sign-off compares the record in every full run, not only
+with the release bars, and a67b2e7's runs/signoff.csv still held r25's figures:
+r29 was started before the record commit so that it could end in this session.
+r28 passed the same figures against r26's record. Sign-off alone was run again
+on r29's build with its clone checked out at 9e8eb34 (only the record and
+documents differ); it had not ended when this record was committed. The reports
+step of r29 had not ended either.

@@ -68,12 +68,12 @@ Two layouts were shown, since another host was not at hand:
   from the second iteration of initial placement on (cause not traced; see the
   run record). Its sign-off is `make record`'s run, without the release bars:
   SIGNOFF PASS, setup +0.155 ns, hold +0.033 ns, 106.65 mW. The project's own
-  checks ran on its final database afterwards: views, scan shift, four-state check, floorplan check, clock report (skew 0.313 ns, insertion 2.326 ns at the slow corner) and the views' read-back passed; the reports were still running at this commit.
+  checks ran on its final database afterwards: views, scan shift, four-state check, floorplan check, clock report (skew 0.313 ns, insertion 2.326 ns at the slow corner), the views' read-back and the reports (87.1 mW slow, 131.0 mW fast) all passed.
 - r29, `make signoff` at THREADS=4 with sign-off without the release bars, on a
   fresh clone of a67b2e7 (only the record and documents change from a67b2e7 to
   9e8eb34), was meant as the second layout. It rebuilt r28's databases to the
   same checksums, so the thread count does not change this flow's layout. Its
-  result: its build passed in 7,783 s and its sign-off was still running at this commit.
+  result: **SIGNOFF FAIL** on the record alone (30 checks passed; setup +0.248 ns against the +0.064 ns that a67b2e7's record still held from r25, outside the 0.14 ns band), with every own check passing. Sign-off compares the record in any full run, not only with the release bars, so starting r29 before the record commit cost it that check; r28 passed it with the same figures at 9e8eb34. Sign-off alone was run again on r29's build in its clone checked out at 9e8eb34, and had not ended at this commit.
 
 Run record "Release 1.0.1: runs r26 to r29" gives the stage figures of r23, the
 failing build, r26, r28 and r29 side by side.
@@ -102,7 +102,11 @@ Open:
   second iteration of initial placement on. The cause was not traced, and the
   flow's layout can therefore differ between checkouts and hosts; the fixes
   above are for closing whatever layout comes.
-- No run on another host; THREADS=4 gave the same layout as 8 threads.
+- No run on another host; THREADS=4 gave the same layout as 8 threads. So the
+  second layout (r26's) has a full sign-off and every own check, but not from a
+  fresh-clone `make signoff`, and r29's `make signoff` failed the record check
+  (its commit's record was r25's); its sign-off at 9e8eb34 had not ended when
+  this was committed.
 - Global route still ends 0.05 ns short of 0, short of its 0.1 ns aim: setup
   repair stops near +0.03 ns and the removal of chained rebuffers (74 in r28,
   137 in r26) takes the rest.
