@@ -179,7 +179,7 @@ sign-off setup      +0.064        -0.337          +0.155        +0.248        +0
 sign-off hold       +0.036        +0.032          +0.033        +0.032        +0.032
 power (mW)          104.5         106.2           106.65        104.85        104.85
 cell area (mm2)     2.066         2.070           2.085         2.082         2.082
-verdict             PASS          FAIL            PASS          PASS          FAIL, record
+verdict             PASS          FAIL            PASS          PASS          see below
 ==================  ============  ==============  ============  ============  ============
 
 The failing build's detailed-route hold is the ECO's first measurement of it.
@@ -251,7 +251,13 @@ Its databases equal r28's by checksum, and so do its sign-off figures. The recor
 check failed because sign-off compares the record in every full run, not only
 with the release bars, and a67b2e7's runs/signoff.csv still held r25's figures:
 r29 was started before the record commit so that it could end in this session.
-r28 passed the same figures against r26's record. Sign-off alone was run again
-on r29's build with its clone checked out at 9e8eb34 (only the record and
-documents differ); it had not ended when this record was committed. The reports
-step of r29 had not ended either.
+r28 passed the same figures against r26's record. Sign-off alone was then run
+again on r29's build, with its clone checked out at 9e8eb34 (only the record and
+documents differ) and without the release bars::
+
+   PASS  drc          3 of 3 items passed, 3269 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS firetail_rge: 31 passed; not applicable: frozen, rebuilt, levels
+
+r29's wrapper also ran the reports (PASS, 774 s) and ended "overall FAIL, 1
+failed", the record.

@@ -73,7 +73,7 @@ Two layouts were shown, since another host was not at hand:
   fresh clone of a67b2e7 (only the record and documents change from a67b2e7 to
   9e8eb34), was meant as the second layout. It rebuilt r28's databases to the
   same checksums, so the thread count does not change this flow's layout. Its
-  result: **SIGNOFF FAIL** on the record alone (30 checks passed; setup +0.248 ns against the +0.064 ns that a67b2e7's record still held from r25, outside the 0.14 ns band), with every own check passing. Sign-off compares the record in any full run, not only with the release bars, so starting r29 before the record commit cost it that check; r28 passed it with the same figures at 9e8eb34. Sign-off alone was run again on r29's build in its clone checked out at 9e8eb34, and had not ended at this commit.
+  result: **SIGNOFF FAIL** on the record alone (30 checks passed; setup +0.248 ns against the +0.064 ns that a67b2e7's record still held from r25, outside the 0.14 ns band), with every own check passing. Sign-off compares the record in any full run, not only with the release bars, so starting r29 before the record commit cost it that check. Sign-off alone, run again on r29's build with its clone checked out at 9e8eb34 (no release bars), gave SIGNOFF PASS: 31 passed, the record 18 of 18.
 
 Run record "Release 1.0.1: runs r26 to r29" gives the stage figures of r23, the
 failing build, r26, r28 and r29 side by side.
@@ -105,8 +105,8 @@ Open:
 - No run on another host; THREADS=4 gave the same layout as 8 threads. So the
   second layout (r26's) has a full sign-off and every own check, but not from a
   fresh-clone `make signoff`, and r29's `make signoff` failed the record check
-  (its commit's record was r25's); its sign-off at 9e8eb34 had not ended when
-  this was committed.
+  (its commit's record was r25's); r29 passed only in a sign-off run again at
+  9e8eb34 on the same build.
 - Global route still ends 0.05 ns short of 0, short of its 0.1 ns aim: setup
   repair stops near +0.03 ns and the removal of chained rebuffers (74 in r28,
   137 in r26) takes the rest.
