@@ -20,7 +20,7 @@ sequencer's pass base, read word and word offset take the core reset.
 Slot flow
 ---------
 
-The upstream demodulator opens a slot with a one-cycle `slot_strobe` and then
+The upstream demodulator opens a slot with `slot_strobe` high for a cycle and then
 delivers 512 complex samples on `smp_i` and `smp_q`, one in each cycle in which
 `smp_valid` is high. The first valid sample at or after the strobe is sample 0.
 Samples 0 to 383 carry the two repetitions of a 96-chip code at two samples a
@@ -229,7 +229,11 @@ Sequencer and stall
 
 The sequencer correlates slots in the order of their strobes. Correlation of a
 slot starts once its capture has begun and the previous slot's last bank
-write-back is done. Pass `p` places hypothesis `h = p * LANE_HYPS + j` in slot `j`
+write-back is done. A strobe that discards a slot whose correlation has started
+abandons that correlation in the next cycle. No correlation starts in a cycle that
+applies an abandon, and a correlation that is being abandoned is not abandoned
+again, so the slot that the last of several consecutive strobes opens starts in
+the cycle after the abandon. Pass `p` places hypothesis `h = p * LANE_HYPS + j` in slot `j`
 of every lane, and a slot whose hypothesis is above 127 stays idle (no
 accumulation, drain or write). Pass `p` reads words `floor(p * LANE_HYPS / 2)`
 to `min(255, floor((p * LANE_HYPS + LANE_HYPS + 382) / 2))`.
@@ -331,9 +335,10 @@ remainder-based rounding of multiplicative division described in the reference
 thesis on rounding methods for Goldschmidt division (chapter 1, the traditional
 rounding of multiplicative algorithms).
 
-Records wait in a 16-entry record FIFO for the MAC link. When it is full the
-estimator stops, and back-pressure then reaches correlation through the detector
-and the write-back stall, and finally capture, which overruns.
+Records wait in a 16-entry record FIFO for the MAC link, and STATUS bit 5 is set
+while any entry holds a record. When the FIFO is full the estimator stops, and
+back-pressure then reaches correlation through the detector and the write-back
+stall, and finally capture, which overruns.
 
 Register port and configuration
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -65,7 +65,7 @@ stat_buf_busy       2      capture     buffer in use
 stat_correlating    1      sequencer   correlation running
 stat_detecting      1      detector    scan pending or running
 stat_estimating     1      estimator   estimation running
-stat_record_wait    1      estimator   `mac_valid` is high
+stat_record_wait    1      estimator   a record is in the record FIFO
 ==================  =====  ==========  =============================================
 
 Power unit to detector

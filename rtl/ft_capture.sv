@@ -120,7 +120,8 @@ module ft_capture (
       for (int buffer = 0; buffer < 2; buffer++) begin
         word_count[buffer] <= opening[buffer] ? 9'd0 : word_count_next[buffer];
       end
-      abandon <= discard & ((correlation_active & (correlation_buffer == fill_buffer))
+      // a correlation that this cycle's abandon already stops is not abandoned again
+      abandon <= discard & ((correlation_active & ~abandon & (correlation_buffer == fill_buffer))
                           | (correlation_start & (start_buffer == fill_buffer)));
       evt_overrun <= slot_strobe & ~(|ready);
       evt_short <= discard;

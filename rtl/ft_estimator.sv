@@ -70,6 +70,7 @@ module ft_estimator (
   logic       result_ready;
   logic       push;
   logic       fifo_full;
+  logic       record_waiting;
   logic [1:0] peak_pass;
   logic [6:0] peak_hyp_held;
 
@@ -411,6 +412,7 @@ module ft_estimator (
     .push      (push),
     .record    (record),
     .full      (fifo_full),
+    .waiting   (record_waiting),
     .mac_valid (mac_valid),
     .mac_data  (mac_data),
     .mac_ready (mac_ready)
@@ -425,6 +427,6 @@ module ft_estimator (
   end
 
   assign stat_estimating  = slot_active;
-  assign stat_record_wait = mac_valid;
+  assign stat_record_wait = record_waiting;
 
 endmodule

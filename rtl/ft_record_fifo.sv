@@ -5,13 +5,15 @@ module ft_record_fifo (
   input  logic        push,
   input  logic [63:0] record,
   output logic        full,
+  output logic        waiting,
   output logic        mac_valid,
   output logic [63:0] mac_data,
   input  logic        mac_ready
 );
 
   // records enter at entry 15 and step towards entry 0 while the next entry is
-  // free, and entry 0 drives the link, so mac_ready only clears its valid flag
+  // free, and entry 0 drives the link, so mac_ready only clears its valid flag;
+  // a record is waiting while it is in any entry
 
   logic [15:0]       occupied;
   logic [15:0]       load;
@@ -19,6 +21,7 @@ module ft_record_fifo (
 
   assign entry[16]  = record;
   assign full       = occupied[15];
+  assign waiting    = |occupied;
   assign mac_valid  = occupied[0];
   assign mac_data   = entry[0];
 

@@ -72,8 +72,10 @@ module ft_sequencer #(
   assign stall = occupancy_stall | writeback_stall;
 
   // slot start
+  // No correlation starts in a cycle that applies an abandon: the read state takes the abandon, and the capture
+  // keeps the slot pending on this same signal, so the slot starts in the next cycle.
   assign start_buffer = ~slot_pending[0];
-  assign correlation_start = ~correlation_active & (|slot_pending);
+  assign correlation_start = ~correlation_active & (|slot_pending) & ~abandon;
   assign correlation_read = read_active & ~stall;
   assign correlation_address = read_word;
 

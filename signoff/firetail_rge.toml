@@ -110,3 +110,11 @@ fails = "bench:run/test=overrun"
 [[fault]]
 patch = "tests/faults/peak_128_cycles.patch"
 fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/abandon_twice.patch"
+fails = "bench:run/test=short"
+
+[[fault]]
+patch = "tests/faults/record_wait_head.patch"
+fails = "bench:run/test=datapath"

@@ -431,6 +431,7 @@ module firetail_rge_tb;
   localparam int STYLE_STRONG = 2;
   localparam int STYLE_CROWDED = 3;
   localparam int STYLE_QUIET = 4;
+  localparam int STYLE_NOISE = 5;
 
   int generated_count = 0;
 
@@ -467,8 +468,15 @@ module firetail_rge_tb;
       seeds[number] = 11'(random_range(3, 1, 2047));
       if (style == STYLE_QUIET && random_range(3, 0, 3) == 0)
         seeds[number] = '0;
-      case_data[base + number] = {32'h0, 8'h00, 8'(random_range(3, style == STYLE_CROWDED ? 16 : 40, 255)), 5'h00,
-                                  seeds[number]};
+      // noise slots give each code a seed of its own
+      for (int other = 0; style == STYLE_NOISE && other < number; other++)
+        if (seeds[other] == seeds[number]) begin
+          seeds[number] = 11'(random_range(3, 1, 2047));
+          other = -1;
+        end
+      case_data[base + number] = {32'h0, 8'h00,
+                                  8'(style == STYLE_NOISE ? 16 : random_range(3, style == STYLE_CROWDED ? 16 : 40, 255)),
+                                  5'h00, seeds[number]};
     end
     case_data[base + 8] = 64'(random_range(3, 0, 8191));
 
@@ -481,6 +489,7 @@ module firetail_rge_tb;
       STYLE_STRONG: terminals = random_range(3, 1, 3);
       STYLE_CROWDED: terminals = random_range(3, 10, 24);
       STYLE_QUIET: terminals = random_range(3, 0, 2);
+      STYLE_NOISE: terminals = 0;
       default: terminals = random_range(3, 2, 14);
     endcase
     for (int number = 0; number < terminals; number++) begin
@@ -509,7 +518,10 @@ module firetail_rge_tb;
     end
 
     // rounded and saturated samples
-    noise = style == STYLE_WEAK || style == STYLE_QUIET ? random_range(3, 0, 2) : random_range(3, 0, 40);
+    if (style == STYLE_NOISE)
+      noise = 1500;
+    else
+      noise = style == STYLE_WEAK || style == STYLE_QUIET ? random_range(3, 0, 2) : random_range(3, 0, 40);
     for (int number = 0; number < 512; number++) begin
       value_i = int'(signal_i[number]) + (noise == 0 ? 0 : random_range(0, -noise, noise));
       value_q = int'(signal_q[number]) + (noise == 0 ? 0 : random_range(0, -noise, noise));
@@ -838,6 +850,7 @@ module firetail_rge_tb;
   bit core_reset_seen = 1'b0;
   bit previous_valid = 1'b0;
   bit previous_ready = 1'b0;
+  real last_taken_time = 0.0;
   logic [63:0] previous_data = '0;
   logic [63:0] last_accepted = '0;
   bit have_last = 1'b0;
@@ -870,8 +883,10 @@ module firetail_rge_tb;
                        cycle, previous_data, mac_data));
     end
 
-    if (core_rst_n && mac_valid && mac_ready)
+    if (core_rst_n && mac_valid && mac_ready) begin
+      last_taken_time = $realtime;
       accept_record(mac_data);
+    end
 
     previous_valid = core_rst_n && mac_valid;
     previous_ready = mac_ready;
@@ -1384,6 +1399,7 @@ module firetail_rge_tb;
     int next_slot;
     int prefetch_delay;
     int reset_after;
+    int prompt;
   } slot_request_t;
 
   slot_request_t slot_requests [$];
@@ -1393,11 +1409,12 @@ module firetail_rge_tb;
   task automatic send_slot(input int index, input int slot, input int count = 512, input int pace = PACE_FULL,
                            input bit with_strobe = 1'b1, input int pause_at = -2, input int pause_cycles = 0,
                            input int extra = 0, input bit guard = 1'b1, input int next_index = -1,
-                           input int next_slot = 0, input int prefetch_delay = 1, input int reset_after = -1);
+                           input int next_slot = 0, input int prefetch_delay = 1, input int reset_after = -1,
+                           input bit prompt = 1'b0);
     int ticket;
     ticket = slots_issued;
     slot_requests.push_back({index, slot, count, pace, int'(with_strobe), pause_at, pause_cycles, extra, int'(guard),
-                             next_index, next_slot, prefetch_delay, reset_after});
+                             next_index, next_slot, prefetch_delay, reset_after, int'(prompt)});
     slots_issued++;
     wait (slots_served > ticket);
   endtask
@@ -1430,9 +1447,11 @@ module firetail_rge_tb;
       sent_accepted[id] = 1'b0;
       complete = request.count >= 512;
 
+      // a prompt slot strobes in the cycle after the previous slot's last drive, so its codes are written before
       if (complete) begin
         code_sync(request.index, request.slot);
-        next_cycle();
+        if (!request.prompt)
+          next_cycle();
       end
       if (filling >= 0) begin
         wait (sent_known[filling] || sent_epoch[filling] != epoch);
@@ -1927,6 +1946,130 @@ module firetail_rge_tb;
       if (!sent_accepted[id])
         fail($sformatf("slot %0d was dropped at its strobe", id));
     expect_counters("after cuts in the first pass");
+  endtask
+
+  // Every cycle in which slot_strobe is high is a strobe. A strobe that cuts a slot short is followed at once by
+  // more strobes, and the last of them opens a full slot, which must be correlated, detected and estimated in the
+  // buffer that the cut slots freed.
+  task automatic strobes_after_cut(input int first_count, input int strobes, input int second_count,
+                                   input string what);
+    int full;
+    full = sent_count + strobes + 1;  // the full slot's number
+    code_sync(WORKLOAD, 1);
+    next_cycle();
+    send_slot(WORKLOAD, 0, .count(first_count));
+    for (int number = 0; number < strobes; number++)
+      send_slot(WORKLOAD, 2 + number % 2, .count(number == 0 ? second_count : 0));
+    send_slot(WORKLOAD, 1, .prompt(1'b1));
+    if (sent_slot[full] != 1 || sent_last_edge[full] - 511 != sent_last_edge[full - 1] + 1)
+      fail($sformatf("%s: the full slot's strobe did not follow the previous strobe at once", what));
+    wait_drained(4 * 48000 / lane_hyps, what);
+    expect_counters(what);
+  endtask
+
+  task automatic test_strobes();
+    int slot;
+    read_info();
+    check_overrun = 1'b0;
+    follow_target = 1'b0;
+    reg_write(ADDR_TARGET, 32'(slot_target(WORKLOAD, 1)));
+
+    // a slot of three samples cut by a strobe without a sample, and one with a sample
+    strobes_after_cut(3, 1, 0, "a strobe without a sample after a cut, then a full slot at once");
+    strobes_after_cut(3, 1, 1, "a strobe with a sample after a cut, then a full slot at once");
+
+    // three strobes in a row, and a cut after the correlation stalled on a longer fill
+    strobes_after_cut(3, 2, 0, "two strobes after a cut, then a full slot at once");
+    strobes_after_cut(100, 1, 0, "a strobe after a cut at 100 samples, then a full slot at once");
+
+    // the same in buffer 1, while a slot that the MAC refuses holds buffer 0
+    generate_slot(STYLE_NOISE, slot);
+    if (slot_records[GENERATED][slot] <= 16)
+      fail($sformatf("the noise slot has %0d records, too few to hold its buffer", slot_records[GENERATED][slot]));
+    reg_write(ADDR_TARGET, 32'(slot_target(GENERATED, slot)));
+    ready_percent = 0;
+    send_slot(GENERATED, slot);
+    wait_correlation_end();
+    fork
+      begin
+        idle(2000);
+        ready_percent = 100;
+      end
+    join_none
+    strobes_after_cut(3, 1, 0, "a strobe after a cut in buffer 1, then a full slot at once");
+    for (int id = 0; id < sent_count; id++)
+      if (!sent_accepted[id])
+        fail($sformatf("slot %0d was dropped at its strobe", id));
+
+    // both buffers take slots again
+    send_slot(WORKLOAD, 1);
+    idle(200);
+    check_overrun = 1'b1;
+    send_slot(WORKLOAD, 2);
+    wait_drained(4 * 48000 / lane_hyps, "two slots after the strobes");
+    if (!sent_accepted[sent_count - 1])
+      fail("a slot was dropped while the first slot was correlated, so a buffer is still held");
+    expect_counters("after consecutive strobes");
+  endtask
+
+  // STATUS bit 5 holds while any record waits in the record FIFO, so that STATUS reads 0 only once the last record
+  // has been taken. STATUS is read back to back, with reg_clk switched to the core period, the fastest that the
+  // integration notes allow.
+  bit status_reads_on = 1'b0;
+  int status_reads = 0;
+  real zero_read_times [$];
+
+  task automatic status_reader();
+    logic [31:0] data;
+    while (status_reads_on) begin
+      reg_read(ADDR_STATUS, data);
+      status_reads++;
+      if (data[5:0] == 0)
+        zero_read_times.push_back($realtime);
+    end
+  endtask
+
+  task automatic test_record_wait();
+    int slot;
+    int early;
+    real first_early;
+    read_info();
+    follow_target = 1'b0;
+    reg_period = core_period;
+    repeat (4)
+      @(posedge reg_clk);
+    for (int round = 0; round < 3; round++) begin
+      generate_slot(STYLE_NOISE, slot);
+      note($sformatf("noise slot %0d gives %0d records", slot, slot_records[GENERATED][slot]));
+      reg_write(ADDR_TARGET, 32'(slot_target(GENERATED, slot)));
+      send_slot(GENERATED, slot);
+      zero_read_times.delete();
+      status_reads = 0;
+      status_reads_on = 1'b1;
+      fork
+        status_reader();
+      join_none
+      wait_drained(4 * 48000 / lane_hyps, "noise slot");
+      status_reads_on = 1'b0;
+      while (!reg_idle())
+        next_cycle();
+      early = 0;
+      foreach (zero_read_times[number])
+        if (zero_read_times[number] <= last_taken_time) begin
+          if (early == 0)
+            first_early = zero_read_times[number];
+          early++;
+        end
+      if (zero_read_times.size() == 0)
+        fail("STATUS never read 0 after the noise slot's records left");
+      if (early != 0)
+        fail($sformatf("%0d STATUS reads of 0 ended before the last record was taken at %0.1f ns, the first at %0.1f ns",
+                       early, last_taken_time, first_early));
+      else
+        note($sformatf("%0d STATUS reads, none of 0 before the last record was taken at %0.1f ns", status_reads,
+                       last_taken_time));
+    end
+    expect_counters("after noise slots");
   endtask
 
   task automatic test_config();
@@ -2508,14 +2651,20 @@ module firetail_rge_tb;
     case (test_name)
       "workload": test_workload();
       "overrun": test_overrun();
-      "short": test_short();
+      "short": begin
+        test_short();
+        test_strobes();
+      end
       "config": test_config();
       "edges": test_edges();
       "core_reset": test_core_reset();
       "reg_reset": test_reg_reset();
       "reset_access": test_reset_access();
       "slow": test_slow();
-      "datapath": test_datapath();
+      "datapath": begin
+        test_datapath();
+        test_record_wait();
+      end
       "random": test_random(14, 0);
       "random_reset": test_random(14, 2);
       default: fail($sformatf("unknown test '%s'", test_name));
