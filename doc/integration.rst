@@ -81,8 +81,8 @@ Clocks
 
 `core_clk` runs at 143 MHz (7.0 ns) and `reg_clk` at 50 MHz (20.0 ns). They are
 asynchronous to each other. The register-port handshake assumes that `reg_clk` is
-no faster than `core_clk`. An acknowledge that is still crossing when the register
-reset ends must arrive before the next request is accepted.
+no faster than `core_clk`. `reg_clk` may stop while no access is in progress, and
+the core runs on without it.
 
 The chip balances its tree against the block's insertion delay. From the clock
 port to the registers' clock pins, on the final database of run r23

@@ -16,7 +16,7 @@ core_rst_n     in   1                west   core reset, active low, asynchronous
 smp_valid      in   1      core_clk  notch  a sample is present in this cycle
 smp_i          in   12     core_clk  notch  in-phase sample, two's complement
 smp_q          in   12     core_clk  notch  quadrature sample, two's complement
-slot_strobe    in   1      core_clk  west   one-cycle pulse that opens a slot
+slot_strobe    in   1      core_clk  west   each cycle that it is high opens a slot
 mac_valid      out  1      core_clk  west   a record is offered
 mac_data       out  64     core_clk  west   the record
 mac_ready      in   1      core_clk  west   the MAC accepts the record
@@ -42,9 +42,11 @@ Sample and strobe
 -----------------
 
 A sample is taken in every core cycle in which `smp_valid` is high, at any rate
-up to one a cycle. A `slot_strobe` cycle opens a slot. If `smp_valid` is high in
-the strobe cycle, that sample is sample 0 of the new slot. A slot takes exactly
-512 samples, and later samples are ignored until the next strobe.
+up to one a cycle. A `slot_strobe` cycle opens a slot. Every cycle in which
+`slot_strobe` is high is a strobe, so strobes may come in consecutive cycles. If
+`smp_valid` is high in the strobe cycle, that sample is sample 0 of the new slot.
+A slot takes exactly 512 samples, and later samples are ignored until the next
+strobe.
 
 ============================================  =========================================
 situation at a strobe                         outcome
@@ -142,13 +144,17 @@ Core reset (`core_rst_n` low)
   FIFO. Samples and strobes are ignored and `mac_valid` is low. The register-port
   side keeps its state. A request that the core has not yet acknowledged is held,
   and is performed once after the core leaves reset. A `reg_ack` already given
-  stays high until `reg_req` falls.
+  stays high until `reg_req` falls. A strobe is taken from the third rising edge
+  of `core_clk` after `core_rst_n` rises.
 
 Register reset (`reg_rst_n` low)
   The register-port side clears: `reg_ack` and `reg_rdata` are low and no request
   is accepted. The core keeps its state. An access that the core had already
   performed stays performed. One that the core had not yet seen is either
   performed once, with the address and data the master gave, or not at all.
+  `reg_rst_n` must stay low for at least four `core_clk` periods (28 ns). The
+  port first accepts a request at the fourth rising edge of `reg_clk` after
+  `reg_rst_n` rises.
 
 After either reset ends, the first access may start in the first `reg_clk` cycle.
 Before the core domain has left reset, such an access waits for it.
