@@ -197,10 +197,18 @@ view.
 
 RTL freeze is declared at commit 6118a89 (run r11), with the outline frozen as
 given in the specification (Floorplan). Later RTL changes need a reason from a
-report, a review or a failing test. One change has followed, for a failing test.
-The sequencer's pass base, read word and word offset take the core reset, since
-the four-state check of the synthesized netlist held a bit of the pass base
-unknown (Verification, "Own checks").
+report, a review or a failing test. Two changes have followed, each for failing
+tests:
+
+- The sequencer's pass base, read word and word offset take the core reset, since
+  the four-state check of the synthesized netlist held a bit of the pass base
+  unknown (Verification, "Own checks").
+- Release 1.0.2 (commit 1a1d169): no correlation starts in a cycle that applies an
+  abandon, and no second abandon is raised for a correlation already being
+  abandoned, so a strobe in the cycle after a strobe that cut a slot short keeps
+  its slot and its buffer; STATUS bit 5 is set while any entry of the record FIFO
+  holds a record. The bench's runs test=short and test=datapath failed on the RTL
+  before the change and pass after it (Verification, "Bench runs").
 
 ## Repository
 
