@@ -1978,8 +1978,9 @@ module firetail_rge_tb;
     strobes_after_cut(3, 1, 0, "a strobe without a sample after a cut, then a full slot at once");
     strobes_after_cut(3, 1, 1, "a strobe with a sample after a cut, then a full slot at once");
 
-    // three strobes in a row
+    // three strobes in a row, and a cut after the correlation stalled on a longer fill
     strobes_after_cut(3, 2, 0, "two strobes after a cut, then a full slot at once");
+    strobes_after_cut(100, 1, 0, "a strobe after a cut at 100 samples, then a full slot at once");
 
     // the same in buffer 1, while a slot that the MAC refuses holds buffer 0
     generate_slot(STYLE_NOISE, slot);
@@ -1999,6 +2000,16 @@ module firetail_rge_tb;
     for (int id = 0; id < sent_count; id++)
       if (!sent_accepted[id])
         fail($sformatf("slot %0d was dropped at its strobe", id));
+
+    // both buffers take slots again
+    send_slot(WORKLOAD, 1);
+    idle(200);
+    check_overrun = 1'b1;
+    send_slot(WORKLOAD, 2);
+    wait_drained(4 * 48000 / lane_hyps, "two slots after the strobes");
+    if (!sent_accepted[sent_count - 1])
+      fail("a slot was dropped while the first slot was correlated, so a buffer is still held");
+    expect_counters("after consecutive strobes");
   endtask
 
   // STATUS bit 5 holds while any record waits in the record FIFO, so that STATUS reads 0 only once the last record
@@ -2027,7 +2038,7 @@ module firetail_rge_tb;
     reg_period = core_period;
     repeat (4)
       @(posedge reg_clk);
-    for (int round = 0; round < 2; round++) begin
+    for (int round = 0; round < 3; round++) begin
       generate_slot(STYLE_NOISE, slot);
       note($sformatf("noise slot %0d gives %0d records", slot, slot_records[GENERATED][slot]));
       reg_write(ADDR_TARGET, 32'(slot_target(GENERATED, slot)));
