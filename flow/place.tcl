@@ -515,7 +515,55 @@ foreach inst $anchored {
   $inst setPlacementStatus PLACED
 }
 estimate_parasitics -placement
+
+# port buffers
+# Timing-driven global placement keeps the buffers that its repair sets on long nets, and
+# buffer_ports passes over an input that already drives a single buffer. An input whose one
+# load is a buffer set inside the block, away from the pin, would then drive a long wire
+# itself: the chip's driver sees that wire as the pin's load, and the timing model, which
+# lumps a pin's load into one capacitance, parts from flat timing on it. Such a buffer is
+# removed, so that every input gets its port buffer at the pin and repair_design buffers the
+# net beyond it.
+proc far_port_buffers {reach} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set far {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+      continue
+    }
+    set inst [[lindex $iterms 0] getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [$bterm getBBox]
+    set cell [$inst getBBox]
+    set dx [expr {([$pin xMin] + [$pin xMax] - [$cell xMin] - [$cell xMax]) / 2.0}]
+    set dy [expr {([$pin yMin] + [$pin yMax] - [$cell yMin] - [$cell yMax]) / 2.0}]
+    set distance [expr {(abs($dx) + abs($dy)) / $dbu}]
+    if {$distance > $reach} {
+      puts [format "placement: %s drives %s at %.0f um from its pin" [$bterm getName] [$inst getName] $distance]
+      lappend far [$inst getName]
+    }
+  }
+  return $far
+}
+set far [far_port_buffers 20]
+puts "placement: [llength $far] buffers away from their input pins removed"
+# a name that matches nothing makes remove_buffers strip every buffer, so the list must be full
+if {[llength $far]} {
+  remove_buffers {*}$far
+}
 buffer_ports
+set far [far_port_buffers 20]
+if {[llength $far]} {
+  error "placement: [llength $far] inputs still drive a buffer away from their pins"
+}
 
 # slew and load keep a tenth in hand for the moves of detailed placement
 repair_design -slew_margin 10 -cap_margin 10
