@@ -300,7 +300,8 @@ dict for {driver net} $drivers {
     }
   }
   set channels [lsort -unique [lmap entry $loaded {dict get $channel_of [lindex $entry 0]}]]
-  set macros [lsort -unique [lmap entry $loaded {lindex $entry 0}]]
+  # by name: the objects' handles are memory addresses, whose order differs between runs
+  set macros [lmap name [lsort -unique [lmap entry $loaded {[lindex $entry 0] getName}]] {$block findInst $name}]
   set name [[$driver getMaster] getName]
   if {[string match sg13g2_tie* $name]} {
     set kind tie
