@@ -442,6 +442,12 @@ core area).
   beyond leaves through the channel's open end and has a repeater there.
 - The MAC link and slot strobe use the west edge, the register port and test
   ports the south edge. No macro lies against the west or south edge.
+- Every input that a register uses drives one buffer beside its pin, so the
+  chip's driver sees a short net on every port. A buffer that the placer's own
+  repair had set on a long input net, away from its pin, is removed first, since
+  buffer_ports passes over an input that already drives a buffer. When a memory
+  input's loads lie on two macros of a channel, its driver takes the rows of the
+  first of them by name.
 
 The outline was derived from the synthesized netlist after the scan swap and is
 frozen. The box keeps an aspect of 2400 to 1860, the notch is half the box in each
@@ -497,9 +503,10 @@ global route                  slew and load 30% inside; setup repair of every
                               starts only at setup and hold of -0.5 ns or better
 ECO (after detailed route)    setup aim 0.05 ns and hold 0.03 ns above the limits;
                               the stage passes on a database only at setup and hold
-                              of 0 or better, with no slew, load or fanout violation,
-                              all measured with extracted parasitics, in at most
-                              three rounds, and otherwise stops
+                              of 0 or better, with no slew, load or fanout violation
+                              and no net extracted in parts, all measured with
+                              extracted parasitics, in at most three rounds, and
+                              otherwise stops
 ============================  ========================================================
 
 The reasons:
@@ -523,8 +530,11 @@ The reasons:
   repairs setup when a repair has cost it, routes and extracts its changes, and
   measures the routed result with extracted parasitics. The stage passes the
   first round's database that measures setup and hold of 0 or better with no
-  slew, load or fanout violation, and stops with an error after three rounds that
-  do not. In the failing build a repair on
+  slew, load or fanout violation and no net extracted in parts, and stops with an
+  error after three rounds that do not. A net whose extraction leaves a pin
+  outside its driver's part, with no resistance joining them, is routed again;
+  a pin of such a tie net gets a tie cell of its own, since run r33's tie net,
+  routed again, came back with the same wires. In the failing build a repair on
   wire load models added `sg13g2_buf_1` cells that drove up to 391 fF once
   routed, and the stage handed on setup of -0.416 ns. The ECO adds no
   `sg13g2_buf_1` cell.

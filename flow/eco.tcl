@@ -73,6 +73,59 @@ proc read_extracted {prefix} {
   read_spef -corner fast ${prefix}_fast.spef
 }
 read_extracted $::env(ECO_IN)
+
+# nets in parts
+# The router can leave a net whose wires reach every pin but whose wire tree the database
+# holds in two parts. In run r33 a tie net in front of bank 3 reached one memory pin by a
+# wire that began on the span of another, and extraction gave that pin a part of its own, no
+# resistance joining it to the driver, which sign-off's parasitics check read as an open.
+# Such a net is routed again, and a round that leaves one does not pass.
+# split_loads keeps, for each such net, the load pins outside the driver's part.
+proc split_nets {} {
+  global split_loads
+  set split_loads [dict create]
+  tee -variable annotation -quiet {report_parasitic_annotation -report_unannotated}
+  set nets {}
+  set expected -1
+  set reading 0
+  set net ""
+  foreach line [split $annotation "\n"] {
+    if {[regexp {^Found (\d+) partially unannotated drivers} $line -> expected]} {
+      set reading 1
+    } elseif {[regexp {^Found } $line]} {
+      set reading 0
+    } elseif {$reading && $net ne "" && [regexp {^  (\S+)$} $line -> name]} {
+      if {![llength [get_pins -quiet $name]]} {
+        error "ECO: no load pin $name of the partially annotated drivers"
+      }
+      dict lappend split_loads [$net getName] $name
+    } elseif {$reading && [regexp {^ (\S+)$} $line -> name]} {
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        set pin [get_ports -quiet $name]
+      }
+      if {![llength $pin]} {
+        error "ECO: no pin or port $name of the partially annotated drivers"
+      }
+      set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$net ni $nets} {
+        lappend nets $net
+      }
+    } elseif {$reading && [string trim $line] ne ""} {
+      error "ECO: unparsed line '$line' of the parasitic annotation"
+    }
+  }
+  if {$expected < 0} {
+    error "ECO: the parasitic annotation report gives no count of partially annotated drivers"
+  }
+  if {[llength $nets] != $expected} {
+    error "ECO: $expected partially annotated drivers reported, [llength $nets] nets read"
+  }
+  return $nets
+}
+set split [split_nets]
+set split_names [lmap net $split {$net getName}]
+utl::report "round $round: [llength $split] nets extracted in parts[join [lmap net $split {string cat " " [$net getName]}] {}]"
 if {$trial ne "forced_repair"} {
   est::set_parasitics_src global_routing
   # A cell resized by hand before the resizer's first command stopped that command with
@@ -142,25 +195,25 @@ foreach pin [get_pins -hierarchical */CLK] {
 lassign [measure] setup hold electrical fanout
 utl::report [format "round %d, before: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d nets over the fanout limit, %d clock leaves with slow sinks" \
   $round $setup $hold $electrical $fanout [dict size $slow_groups]]
-proc write_result {setup hold electrical fanout} {
+proc write_result {setup hold electrical fanout parts} {
   global out round
-  set verdict [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $fanout == 0 ? "pass" : "fail"}]
+  set verdict [expr {$setup >= 0 && $hold >= 0 && $electrical == 0 && $fanout == 0 && $parts == 0 ? "pass" : "fail"}]
   set file [open $out.result w]
-  puts $file [format "%s round %d setup %.4f hold %.4f electrical %d fanout %d" $verdict $round $setup $hold $electrical $fanout]
+  puts $file [format "%s round %d setup %.4f hold %.4f electrical %d fanout %d split %d" $verdict $round $setup $hold $electrical $fanout $parts]
   close $file
-  utl::report [format "round %d, after: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d nets over the fanout limit: %s" \
-    $round $setup $hold $electrical $fanout $verdict]
+  utl::report [format "round %d, after: setup %.3f ns, hold %.3f ns, %d slew and capacitance violations, %d nets over the fanout limit, %d nets extracted in parts: %s" \
+    $round $setup $hold $electrical $fanout $parts $verdict]
 }
 # A round repairs whenever setup or hold is below its aim, though the stage passes at 0, so
 # that the database handed on keeps the aims' margin where a round can give it.
 if {$trial eq "" && $setup >= $setup_aim && $hold >= $hold_aim && $electrical == 0 && $fanout == 0
-  && [dict size $slow_groups] == 0} {
+  && [dict size $slow_groups] == 0 && [llength $split] == 0} {
   utl::report "round $round: nothing to repair"
   write_db $out.odb
   foreach corner {slow fast} {
     file copy -force $::env(ECO_IN)_$corner.spef ${out}_$corner.spef
   }
-  write_result $setup $hold $electrical $fanout
+  write_result $setup $hold $electrical $fanout 0
   exit
 }
 
@@ -236,6 +289,36 @@ dict for {name sinks} $slow_groups {
 }
 global_connect
 utl::report "$leaf_count clock leaf buffers added for slow sinks"
+
+# ties of nets in parts
+# Routed again, run r33's tie net came back with the same wires and the same part apart, so
+# each load pin outside the driver's part of a tie net gets a tie cell of its own, set where
+# the shared tie is and moved to a free site by the legal placement below.
+set part_ties 0
+foreach name $split_names {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || ![dict exists $split_loads $name]} {
+    continue
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || ![string match sg13g2_tie* [[[$driver getInst] getMaster] getName]]} {
+    continue
+  }
+  set tie [$driver getInst]
+  foreach load [dict get $split_loads $name] {
+    set iterm [sta::sta_to_db_pin [get_pins $load]]
+    set cell [odb::dbInst_create $block [$tie getMaster] eco_tie_${round}_$part_ties]
+    set tie_net [odb::dbNet_create $block eco_tie_net_${round}_$part_ties]
+    $cell setLocation {*}[$tie getLocation]
+    $cell setPlacementStatus PLACED
+    [$cell findITerm [[$driver getMTerm] getName]] connect $tie_net
+    $iterm disconnect
+    $iterm connect $tie_net
+    incr part_ties
+  }
+}
+global_connect
+utl::report "$part_ties tie cells added for pins of tie nets in parts"
 
 # nets held
 # A net over the fanout limit only by its antenna diodes, which sign-off does not count, is
@@ -421,7 +504,8 @@ foreach inst $locked {
 # then missed the new pins in the next round, so each such net's first pin is connected
 # again, which has the router route the net afresh.
 set rerouted 0
-dict for {name pins} [connections] {
+set after [connections]
+dict for {name pins} $after {
   if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
     set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
@@ -432,6 +516,19 @@ dict for {name pins} [connections] {
       $first disconnect
       $first connect $net
     }
+    incr rerouted
+  }
+}
+foreach name $split_names {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [dict exists $before $name] && [dict exists $after $name]
+    && [dict get $before $name] eq [dict get $after $name]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    set first [lindex [$net getITerms] 0]
+    $first disconnect
+    $first connect $net
     incr rerouted
   }
 }
@@ -478,9 +575,11 @@ adjust_rc -cc_factor 0.88 -gndc_factor 0.88
 write_spef ${out}_fast.spef
 read_extracted $out
 lassign [measure] setup hold electrical fanout
+set split [split_nets]
+utl::report "round $round, after: [llength $split] nets extracted in parts[join [lmap net $split {string cat " " [$net getName]}] {}]"
 puts $electrical_text
 report_checks -path_delay max -fields {slew capacitance fanout} -digits 3
 foreach net [fanout_over $fanout_limit 0] {
   utl::report "over the fanout limit: [$net getName]"
 }
-write_result $setup $hold $electrical $fanout
+write_result $setup $hold $electrical $fanout [llength $split]
