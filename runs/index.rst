@@ -73,6 +73,17 @@ r28   9e8eb34     6          groute    -0.050   -0.2      +0.050  none      n/a 
 r28   9e8eb34     6          route     +0.253   n/a       +0.008  n/a       0    n/a    r26-r29-release-1.0.1.rst
 r28   9e8eb34     6          final     +0.248   0         +0.032  n/a       0    2.08   r26-r29-release-1.0.1.rst
 r29   a67b2e7     6          route     +0.253   n/a       +0.008  n/a       0    n/a    r26-r29-release-1.0.1.rst
+r30   1a1d169     6          place     -1.027   -48.823   -0.46   none      n/a  1.85   r30-r34-release-1.0.2.rst
+r30   1a1d169     6          cts       -0.107   -0.3      +0.050  n/a       n/a  n/a    r30-r34-release-1.0.2.rst
+r30   1a1d169     6          groute    +0.025   0.0       +0.038  none      n/a  n/a    r30-r34-release-1.0.2.rst
+r30   1a1d169     6          route     +0.269   n/a       -0.017  n/a       0    n/a    r30-r34-release-1.0.2.rst
+r30   1a1d169     6          eco       +0.269   0         +0.031  n/a       n/a  n/a    r30-r34-release-1.0.2.rst
+r33   3fd848d     6          place     -0.075   -0.090    -0.46   none      n/a  n/a    r30-r34-release-1.0.2.rst
+r33   3fd848d     6          cts       -0.230   -0.5      +0.049  n/a       n/a  n/a    r30-r34-release-1.0.2.rst
+r33   3fd848d     6          groute    +0.024   0.0       +0.020  none      n/a  n/a    r30-r34-release-1.0.2.rst
+r33   3fd848d     6          route     +0.335   n/a       -0.008  n/a       0    n/a    r30-r34-release-1.0.2.rst
+r33   3fd848d     6          eco       +0.335   0         +0.037  n/a       n/a  n/a    r30-r34-release-1.0.2.rst
+r34   9a5ec33     6          final     +0.335   0         +0.037  n/a       0    2.08   r30-r34-release-1.0.2.rst
 ====  ==========  =========  ========  =======  ========  ======  ========  ===  =====  ===============================
 
 Run r10 routed the r08 database with the back-end scripts of commit 19067b2, and
@@ -88,6 +99,16 @@ global route and earlier ECO scripts, at 4 threads. r29 rebuilt r28's databases 
 the same checksums at 4 threads, so only its routed row is given. r26's and r28's
 placement figures include the 40 fF buffer rule; their cell areas come from
 sign-off (final) and from the stage reports less the macros (place, groute).
+
+r30's placement WNS is the scan-enable bound to clock-gate enable pins (the core
+clock group read -0.12 ns), which the clock tree stage repaired. Its last row is
+the ECO stage's own measurement: sign-off, run again alone on its build after the
+wrapper's sign-off step was killed for lack of memory, gave no verdict before the
+machine was shut down.
+
+r34 rebuilt r33's databases through detailed route to the same checksums, so only
+its final row is given, which is sign-off's (cell area 2.0795 mm2 with the tie
+cells).
 
 Synthesis slack is the timing estimate of flow/synth_timing.tcl, with ideal clocks
 and no wires. Placement hold is with ideal clocks, before the clock tree.
