@@ -4,9 +4,10 @@ Integration notes
 `firetail_rge` is delivered as a hard block with an L-shaped outline. One
 instance serves one sector. This page gives what the chip must provide and what
 it can rely on. Ports and registers are in the interface reference, and the
-function in the specification. Figures are from the closing run r23 (commit
-521826b) and from the views of its final database, which the release run r25
-rebuilt to the last digit, unless another run is named.
+function in the specification. Figures are from run r34, the release run of
+1.0.2 (commit 9a5ec33), and from the views of its final database, unless another
+run is named. The pin table below, written from r34's LEF, equals the one of
+earlier releases.
 
 Outline and keep-out
 --------------------
@@ -61,20 +62,20 @@ Below TopMetal1 the block has its own grid: Metal1 rails under the rows, joined 
 TopMetal1 by via stacks, and Metal5 straps over the memories.
 
 The block's own static drop, with ideal supplies on its TopMetal1 pins and the
-workload's power, is 0.10% on VDD (1.23 mV) and 0.11% on VSS (1.31 mV), from
-sign-off's ir check in run r23. The two drops add, so the chip's grid has 2.90%
-of the 3% per rail left for VDD and 2.89% for VSS, about 34.7 mV at 1.2 V.
+workload's power, is 0.117% (1.40 mV) on VDD and 0.120% (1.44 mV) on VSS, from
+sign-off's ir check on run r34's build. The two drops add, so the chip's grid has
+2.88% of the 3% per rail left for each rail, about 34.6 mV at 1.2 V.
 
 Power
 -----
 
-Sign-off's power check gives 104.5 mW at the typical corner (1.20 V, 25 C) with
-the activity of the workload's simulation at 143 MHz (run r23): 51.9 mW in the
-clock network, 34.7 mW in registers, 14.0 mW in logic and 4.0 mW in the six
+Sign-off's power check gives 104.85 mW at the typical corner (1.20 V, 25 C) with
+the activity of the workload's simulation at 143 MHz (run r34's build): 52.2 mW in
+the clock network, 34.6 mW in registers, 14.1 mW in logic and 4.0 mW in the six
 memories. Leakage is 0.03 mW. `make reports` takes the activity of the same
 workload from a gate-level run of the final netlist, with every pin annotated, and
-gives 85.4 mW at the slow corner and 128.3 mW at the fast corner (1.32 V, -40 C) on
-the final database of run r23.
+gives 85.6 mW at the slow corner and 128.8 mW at the fast corner (1.32 V, -40 C) on
+the final database of run r34.
 
 Clocks
 ------
@@ -85,18 +86,18 @@ no faster than `core_clk`. `reg_clk` may stop while no access is in progress, an
 the core runs on without it.
 
 The chip balances its tree against the block's insertion delay. From the clock
-port to the registers' clock pins, on the final database of run r23
-(scripts/clock_report.tcl):
+port to the registers' and memories' clock pins, on the final database of run r34
+(scripts/clock_report.tcl, 16,071 sinks):
 
 ================  ==============  ===========  ================
 corner            core_clk, max   skew         mean arrival
 ================  ==============  ===========  ================
-slow, 1.08 V      2.372 ns        0.326 ns     2.064 ns
-fast, 1.32 V      1.075 ns        0.196 ns     0.902 ns
+slow, 1.08 V      2.350 ns        0.340 ns     2.138 ns
+fast, 1.32 V      1.026 ns        0.158 ns     0.924 ns
 ================  ==============  ===========  ================
 
-The mean arrivals are sign-off's, at its own extraction. `reg_clk` reaches its
-registers 0.692 ns (slow) and 0.301 ns (fast) after its port on average. The
+`reg_clk` reaches its 69 registers 0.731 ns (slow) and 0.318 ns (fast) after its
+port on average. The
 timing models give the spread of each clock's arrivals as min_clock_tree_path
 and max_clock_tree_path arcs.
 
@@ -121,10 +122,9 @@ core_rst_n, reg_rst_n          own clock  at most one period, no hold check
 =============================  =========  =========================================
 
 Every input is assumed driven by `sg13g2_buf_2` and every output loaded with
-20 fF. Five inputs carry long nets inside the block, which the chip's driver sees
-as load: `slot_strobe` (187 fF at the slow corner) and `smp_q[8]` to `smp_q[11]`
-(102 to 156 fF). Of the other inputs, `scan_en` and the two clocks load the chip
-with 19 to 20 fF, the rest with at most 13.4 fF, and the eleven write-data bits
+20 fF. Every input that a register uses drives one buffer beside its pin, so the
+chip's driver sees a short net on each: `scan_en` and the two clocks load the chip
+with 18.9 to 21.0 fF, the rest with at most 10.0 fF, and the eleven write-data bits
 that no register uses with none (slow corner, from the timing model's pins). The
 timing models also list VDD and VSS as pins, with no arc.
 
@@ -194,13 +194,15 @@ write_timing_model. Each is characterized with the slews that `sg13g2_buf_2` giv
 at every input (77 ps at the clock ports at the slow corner) and without output
 loads. Its setup and hold margins are single values that hold for those slews,
 and its clock-to-output arcs take the load from a table. Liberty gives an input one
-capacitance, so the chip's driver sees the five long input nets lumped, and the
-model's slack there differs from flat timing by up to 33 ps. write_timing_model
+capacitance, which for the block's short input nets is close to what flat timing
+sees: without derate the model's port slack lies within 1.3 ps of flat timing
+(`make views-check`, run r34). write_timing_model
 characterizes without on-chip variation. At the chip,
 a derate applies to the model's clock-to-output arcs as to any cell, but not to its
 setup and hold margins. With the sign-off's 5% derate, the model therefore reads
-port setup and hold slack up to 0.23 ns better than flat timing at the slow corner
-and up to 0.09 ns better at the fast corner. Chip sign-off should time the block
+port setup and hold slack up to 0.19 ns better than flat timing at the slow corner
+and up to 0.09 ns better at the fast corner (ports bounded by a maximum delay
+aside). Chip sign-off should time the block
 flat, from the netlist, the SPEF and the resolved constraints, or keep that much
 margin on the block's inputs. For the two reset inputs the model gives a setup
 arc against the clock, while the block bounds them by a maximum delay that ignores

@@ -379,9 +379,9 @@ takes no credit for correlation that overlaps capture.
 
 `LANE_HYPS` is 6, the lowest legal value. The requirements' estimate of about
 31,000 cells cannot be reached at any legal value, since at 6 the eight lanes
-alone synthesize to 32,410 cells and the power unit to 20,843, and the block to
-83,833 cells besides its six memories, before the layout's tie cells
-(flow/report_units.py on the synthesized netlist of run r23).
+alone synthesize to 32,410 cells and the power unit to 20,835, and the block to
+83,970 cells besides its six memories, before the layout's tie cells
+(flow/report_units.py on the synthesized netlist of run r34).
 Every scan flop has a reset pin, so each of the 13,800 flops without a reset holds
 it with a tie cell of its own, and the layout carries about 14,400 tie cells as a
 known area cost (about 0.1 mm2). The workload run of the bench measured `slot_cycles`
@@ -538,4 +538,4 @@ The reasons:
   wire load models added `sg13g2_buf_1` cells that drove up to 391 fF once
   routed, and the stage handed on setup of -0.416 ns. The ECO adds no
   `sg13g2_buf_1` cell.
-- Hold keeps 0.03 to 0.05 ns in the flow; sign-off found 0.032 to 0.036 ns.
+- Hold keeps 0.03 to 0.05 ns in the flow; sign-off found 0.032 to 0.037 ns.

@@ -9,48 +9,108 @@ an estimator refines each peak with a CORDIC phase step and a Goldschmidt
 interpolation. The block is `firetail_rge`, hardened flat on IHP SG13G2 at
 143 MHz with six SRAM macros in an L-shaped outline.
 
-![release layout](runs/r28-final.png)
+![release layout](runs/r34-final.png)
 
 ## Targets and measured results
 
-Figures are from run r28, the release run of 1.0.1: `make signoff` on a fresh
-clone of 9e8eb34 with the Makefile's defaults and sign-off with the release bars.
-Sign-off's figures are with extracted parasitics, 5% OCV and the clock tree
-propagated. Rows that r28 did not measure name their own run.
+Figures are from run r34, the release run of 1.0.2: `make signoff` on a fresh
+clone of 9a5ec33 with build/ a link to an empty folder and the Makefile's
+defaults, which gave overall PASS (SIGNOFF PASS with the release bars, 31 checks,
+and every own check). Sign-off's figures are with extracted parasitics, 5% OCV and
+the clock tree propagated. Rows that r34 did not measure name their own run.
 
 | target | limit | measured | run, commit |
 |---|---|---|---|
-| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.248 ns (met); +0.253 ns after detailed route, -0.050 ns at global route | r28, 9e8eb34 |
-| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.032 ns (met) | r28, 9e8eb34 |
-| register clock | 20.0 ns, 0.6 ns uncertainty | met | r28, 9e8eb34 |
-| scan shift mode | 40 ns, both corners | met | r28, 9e8eb34 |
-| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r28, 9e8eb34 |
-| core-domain skew | 0.6 ns | 0.337 ns slow, 0.198 ns fast on the final database (met; 0.246 ns after the tree) | r28, 9e8eb34 |
-| insertion delay | 2.7 ns | 2.394 ns slow, 1.081 ns fast on the final database (met; 2.366 ns after the tree) | r28, 9e8eb34 |
-| clock slew | 150 ps at registers | met (72 ps at the slow corner, project's clock report; 48.9 ps at typical, sign-off) | r28, 9e8eb34 |
-| slew, capacitance, fanout | Liberty limits | met at all three corners; worst memory input 0.406 ns slow and 0.159 ns fast against 0.595 and 0.38 ns (flow report); worst fanout 7 of 8 | r28, 9e8eb34 |
-| static IR drop | 3% per rail | 0.105% (1.26 mV) on VDD, 0.107% (1.28 mV) on VSS, ideal supplies on the TopMetal1 pins | r28, 9e8eb34 |
-| power | reported | 104.85 mW at the typical corner with the workload's activity; 85.7 mW slow and 128.7 mW fast (make reports) | r28, 9e8eb34 |
-| DRC | clean, no waiver | clean (memories as black boxes, density not checked) | r28, 9e8eb34 |
-| LVS, routing, parasitics | clean, every net routed | clean | r28, 9e8eb34 |
-| antenna | clean | clean | r28, 9e8eb34 |
-| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r28, 9e8eb34 |
-| outline | L, 53% starting utilization, frozen; die area 5,963,000 to 5,963,200 um2 | 5,963,105 um2; 53.16% at floorplan (r25), 55.41% placed | r28, 9e8eb34 |
-| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r28, 9e8eb34 |
-| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r28, 9e8eb34 |
-| synthesized cells | about 31,000 in the requirements; sign-off's planned size 62,000, at most 93,000 | 83,833 at LANE_HYPS 6, the lowest legal value; the eight lanes alone are 32,410 cells and the power unit 20,843 (flow/report_units.py, r23), so no legal value comes near 31,000 | r25, 260efae |
-| tie cells | known area cost | 14,360 (0.10 mm2), one for each flop without a reset and one for up to eight constant memory pins | r25, 260efae |
-| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage and mutants pass | r28, 9e8eb34 |
-| scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact on the final netlist | r28, 9e8eb34 |
-| four-state check | no control output unknown after reset | RTL and synthesized netlist clean (met) | r28, 9e8eb34 |
-| hand-off views | read back as the chip reads them | read-back passed: constraints against sign-off's in both modes, the timing models against flat timing, every via and both memories in the stream | r28, 9e8eb34 |
-| register reset in a write (design review S3) | old or new value, never a mix | 38 of 38 phases passed with slow-corner delays on the register port's cells (make reset-phase) | r25's database, 708eb1a |
+| core clock setup, slow corner | WNS >= 0 at 7.0 ns, 0.21 ns uncertainty | +0.335 ns (met); +0.335 ns after detailed route and after the ECO, +0.024 ns at global route | r34, 9a5ec33 |
+| hold, fast and slow corners | >= 0, 50 ps uncertainty | +0.037 ns fast, +0.198 ns slow (met) | r34, 9a5ec33 |
+| register clock | 20.0 ns, 0.6 ns uncertainty | met | r34, 9a5ec33 |
+| scan shift mode | 40 ns, both corners | met (+25.51 ns setup at the slow corner) | r34, 9a5ec33 |
+| port budgets | samples 2.45 ns, strobe 3.15 ns, MAC 3.5 ns, register port 9 ns | met in both modes | r34, 9a5ec33 |
+| core-domain skew | 0.6 ns | 0.340 ns slow, 0.158 ns fast on the final database (met) | r34, 9a5ec33 |
+| insertion delay | 2.7 ns | 2.350 ns slow, 1.026 ns fast on the final database (met) | r34, 9a5ec33 |
+| clock slew | 150 ps at registers | met (74 ps at the slow corner, project's clock report; 48.9 ps at typical, sign-off) | r34, 9a5ec33 |
+| slew, capacitance, fanout | Liberty limits | met at all three corners; worst memory input slew 0.411 ns slow against 0.595 ns, worst load 17.7 fF against 64 fF, worst fanout 6 of 8; 44 pins over the fanout limit only by their antenna diodes (make reports), none without them | r34, 9a5ec33 |
+| static IR drop | 3% per rail | 0.117% (1.40 mV) on VDD, 0.120% (1.44 mV) on VSS, ideal supplies on the TopMetal1 pins | r34, 9a5ec33 |
+| power | reported | 104.85 mW at the typical corner with the workload's activity; 85.6 mW slow and 128.8 mW fast (make reports) | r34, 9a5ec33 |
+| DRC | clean, no waiver | clean with 590 rules (memories as black boxes; the kit's extra rules and density not run) | r34, 9a5ec33 |
+| LVS, routing, parasitics | clean, every net routed | clean; every loaded net fully extracted | r34, 9a5ec33 |
+| antenna | clean | clean | r34, 9a5ec33 |
+| routing layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1 | as required | r34, 9a5ec33 |
+| outline | L, 53% starting utilization, frozen; die area 5,963,000 to 5,963,200 um2 | 5,963,105 um2; 53.16% at floorplan (r25), 55.40% placed | r34, 9a5ec33 |
+| equivalence | final netlist equal to synthesis and to the RTL | equiv and rtl passed | r34, 9a5ec33 |
+| slot_cycles x LANE_HYPS | 48,000 | 5,584 x 6 = 33,504 | r34, 9a5ec33 |
+| synthesized cells | about 31,000 in the requirements; sign-off's planned size 62,000, at most 93,000 | 83,970 at LANE_HYPS 6, the lowest legal value; the eight lanes alone are 32,410 cells and the power unit 20,835 (flow/report_units.py), so no legal value comes near 31,000 | r34, 9a5ec33 |
+| tie cells | known area cost | 14,361 in the final netlist (about 0.10 mm2), one for each flop without a reset and one for up to eight constant memory pins, and one that the ECO stage added | r34, 9a5ec33 |
+| bench, gate simulation, coverage, mutants | all runs pass, 90% lines and branches | bench, gatesim 24 of 24, coverage (100% lines, 99.4% branches), mutants (90% and 95%, four survivors) and faults (13 of 13) pass | r34, 9a5ec33 |
+| scan chains | 8, none mixing domains, shift through each | 7 core chains and 1 register chain of 69, each shifted intact on the final netlist | r34, 9a5ec33 |
+| four-state check | no control output unknown after reset | RTL and synthesized netlist clean (met) | r34, 9a5ec33 |
+| hand-off views | read back as the chip reads them | read-back passed: constraints against sign-off's in both modes, the timing models within 1.3 ps of flat timing without derate, every via and both memories in the stream; every input pin 21 fF or less | r34, 9a5ec33 |
+| register reset in a write (design review S3) | old or new value, never a mix | 38 of 38 phases passed with slow-corner delays on the register port's cells (make reset-phase) | r34, 9a5ec33 |
 
 The block is flat, so flat timing across a hierarchy does not arise.
-`signoff/pending` holds no row. The run records are in `runs/`. The sign-off runs
-of r12, r13 and r14 were stopped by the out-of-memory killer, because three ran at
-once. Runs r15 to r25 each ran their sign-off with no other beside it; r28's and
-r29 ran side by side, and their sign-offs overlapped.
+`signoff/pending` holds no row. The run records are in `runs/`.
+
+## Release 1.0.2
+
+Release 1.0.2 is commit 9a5ec33. It mends two RTL defects of 1.0.1 (design
+freeze, below), and three flow changes came with its layout: every input gets
+its port buffer at the pin (3fd848d), a memory input's macros are ordered by name
+(5b13d62), and the ECO stage mends a net that extracts in parts (1c7b43e). The
+outline, constraints and limits are as in 1.0.1, and runs/signoff.csv holds the
+figures of r33's build (9a5ec33). Its release run is r34, `make signoff` on a
+fresh clone of 9a5ec33 with build/ a link to an empty folder and the Makefile's
+defaults: SIGNOFF PASS with the release bars (31 checks, the record 16 of 16,
+no pending row) and every own check passing, overall PASS, in 100 min. While its
+sign-off ran, `make views-check`, `make reports` and `make reset-phase` were run
+by hand in the same clone, so the wrapper's views_check and reports steps judged
+files that those runs had written (run record "Release 1.0.2: runs r30 to r34").
+Commits after 9a5ec33 change documents and run records only.
+
+Closed in 1.0.2:
+
+- A strobe in the cycle after a strobe that cut a slot short keeps its slot and
+  its buffer, and STATUS bit 5 is set while any record is in the record FIFO
+  (the bench's runs test=short and test=datapath, which failed before the mend;
+  the faults abandon_twice and record_wait_head put each cause back).
+- Every used input drives one buffer beside its pin, so the chip's driver sees a
+  short net on each port (at most 21 fF, against 182 fF on `slot_strobe` before),
+  and the timing models agree with flat timing within 1.3 ps without derate.
+  Earlier layouts left five inputs on long nets (83 to 187 fF); before the
+  change they drove a buffer 460 to 850 um inside (r33's placement), and a layout
+  of 1a1d169 (r30) failed the views' read-back on `slot_strobe` by 0.6 ps.
+- The placement no longer depends on the build folder's path or on where the
+  program's memory lies: the rows of a memory input's driver came from the first
+  of its macros in the order of their object handles, which are memory
+  addresses. This was the divergence between checkouts and hosts that releases
+  1.0 and 1.0.1 left open. Two placements in folders of other paths, and CI's
+  placement of a fresh clone at 4 threads, gave r34's placement database byte for
+  byte.
+- The ECO stage reads the parasitic annotation, routes a net whose extraction
+  leaves a pin apart from its driver again, gives a pin of such a tie net a tie
+  cell of its own, and passes no round that leaves one. Sign-off's parasitics
+  check had failed on one tie net of r33's build (3fd848d), whose layout LVS
+  found connected.
+
+Open:
+
+- The timing models carry no on-chip variation: with the 5% derate at the chip
+  they read port slack up to 0.19 ns better than flat timing at the slow corner
+  and 0.09 ns at the fast corner, so chip sign-off should time the block flat.
+- Hold keeps +0.037 ns at sign-off, the tightest margin.
+- Global route reads setup 0.31 ns below detailed route (+0.024 against +0.335
+  ns); detailed routing still starts only at -0.5 ns or better.
+- DRC ran the kit's 590 main rules; its extra rules and density were not run
+  (sign-off's notes), and the memories are black boxes.
+- The reset phase check annotates only the register port's cells, and Icarus has
+  no timing checks.
+- The ECO stage's tie split was seen on one net of one layout; a net in parts
+  that is not a tie is only routed again, and a round that leaves it fails.
+- Other hosts: the name order removes the one address-dependent order found in
+  the placement script; no layout of 1.0.2 has been run on another machine.
+- 14,361 tie cells (about 0.10 mm2), `reg_clk` no faster than `core_clk`, the four
+  mutant survivors listed in the verification manual, and no chip-level
+  placement run for the keep-out.
+
 
 ## Release 1.0.1
 
@@ -99,21 +159,21 @@ Closed in 1.0.1:
 Open:
 
 - Placement is not repeatable: r26 and r28 had equal inputs and differ from the
-  second iteration of initial placement on. The cause was not traced, and the
-  flow's layout can therefore differ between checkouts and hosts; the fixes
-  above are for closing whatever layout comes.
-- No run on another host; THREADS=4 gave the same layout as 8 threads. So the
-  second layout (r26's) has a full sign-off and every own check, but not from a
-  fresh-clone `make signoff`, and r29's `make signoff` failed the record check
-  (its commit's record was r25's); r29 passed only in a sign-off run again at
-  9e8eb34 on the same build.
+  second iteration of initial placement on. (Closed in 1.0.2: the order of a
+  memory input's macros came from object handles.)
+- THREADS=4 gave the same layout as 8 threads. A clean `make signoff` of c446a57
+  (9e8eb34 plus run records) on another machine of the same kind, with build/ a
+  link to an empty folder and the Makefile's defaults, later gave SIGNOFF PASS
+  (30 passed, lock N/A there), every own check passing, and r26's databases and
+  figures, not r28's. So r26's layout is reproduced by a fresh clone elsewhere,
+  and r28's is the one that differs.
 - Global route still ends 0.05 ns short of 0, short of its 0.1 ns aim: setup
   repair stops near +0.03 ns and the removal of chained rebuffers (74 in r28,
   137 in r26) takes the rest.
 - Hold keeps +0.032 ns at sign-off, the tightest margin.
 - The ECO's guides do not follow a cell resized by hand in an earlier round; such
   nets are held from the resizer (seen only in the forced trial).
-- The integration notes quote r23's figures; 1.0.1's power, clock and slack
+- (Closed in 1.0.2: the notes quote r34's figures.) The integration notes quote r23's figures; 1.0.1's power, clock and slack
   figures are in the table above and the run record.
 - Power rose from 104.5 to 104.85 mW (r28) and 106.65 mW (r26) with the larger
   buffers.
@@ -163,7 +223,7 @@ Open, with no check failing on them:
 - The reset phase check annotates only the register port's cells, since Icarus
   took more than 30 minutes on the whole SDF file, and Icarus has no timing checks.
 - Five inputs carry long nets inside the block (`slot_strobe` and `smp_q[8]` to
-  `smp_q[11]`, 83 to 187 fF).
+  `smp_q[11]`, 83 to 187 fF). (Closed in 1.0.2.)
 - Global route reads the worst setup 0.129 ns below detailed route and 0.197 ns
   below the final figure, from short nets estimated at 1.1 to 1.5 times their
   extracted capacitance. Setup repair at global route strings rebuffer chains,
