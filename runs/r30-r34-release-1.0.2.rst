@@ -181,7 +181,8 @@ facing macros, that macro's rows decide where the driver is held during global
 placement. With the macros ordered by name, placements at 4 threads in folders
 /var/cache/firetail/pa and /var/cache/firetail/pathb_longer_name gave one
 database, byte for byte r33's (md5 252e26d, 8 threads, relative build/ folder);
-CI's `make test` of a fresh clone of 5b13d62 (4 threads) gave it too. Commit
+.ci/run on a fresh clone of 5b13d62 with THREADS=4 and an empty HOME (passed,
+832 s) gave it too. Commit
 5b13d62 makes that change, which leaves r33's layout as it is.
 
 r33: `make signoff` of 3fd848d, stopped after the build

@@ -57,7 +57,7 @@ freeze, below), and three flow changes came with its layout: every input gets
 its port buffer at the pin (3fd848d), a memory input's macros are ordered by name
 (5b13d62), and the ECO stage mends a net that extracts in parts (1c7b43e). The
 outline, constraints and limits are as in 1.0.1, and runs/signoff.csv holds the
-figures of r33's build (9a5ec33). Its release run is r34, `make signoff` on a
+figures of r33's build (committed in 9a5ec33). Its release run is r34, `make signoff` on a
 fresh clone of 9a5ec33 with build/ a link to an empty folder and the Makefile's
 defaults: SIGNOFF PASS with the release bars (31 checks, the record 16 of 16,
 no pending row) and every own check passing, overall PASS, in 100 min. While its
@@ -82,9 +82,9 @@ Closed in 1.0.2:
   program's memory lies: the rows of a memory input's driver came from the first
   of its macros in the order of their object handles, which are memory
   addresses. This was the divergence between checkouts and hosts that releases
-  1.0 and 1.0.1 left open. Two placements in folders of other paths, and CI's
-  placement of a fresh clone at 4 threads, gave r34's placement database byte for
-  byte.
+  1.0 and 1.0.1 left open. Two placements in folders of other paths, and the
+  placement of .ci/run on a fresh clone of 5b13d62 at 4 threads, gave r34's
+  placement database byte for byte.
 - The ECO stage reads the parasitic annotation, routes a net whose extraction
   leaves a pin apart from its driver again, gives a pin of such a tie net a tie
   cell of its own, and passes no round that leaves one. Sign-off's parasitics
