@@ -342,3 +342,7 @@ doc/integration_pins.rst.
 Layout pictures of the final databases, from the finish stage's report:
 runs/r30-final.png (r30) and runs/r34-final.png (r34, as r33 but for the tie cell
 of the ECO). runs/views-readback.rst is r34's read-back.
+
+.ci/run on a fresh clone of 85c95a5 (documents after 9a5ec33), with an empty HOME
+and the default 8 threads, passed in 658 s; its placement database is r34's
+(md5 252e26d).
